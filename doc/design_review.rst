@@ -207,3 +207,47 @@ models and the specification.
        carries a data-lost flag (RECALL_DONE with poison set).
      - bench run ``test=ecc_tags``: recall with a double error injected in the region entry, and one with a
        double error in a line tag of the region
+
+Third review
+------------
+
+After the first clock tree of the top (run 11), requests now pass a tap output register before
+the bank's pins, the egress outputs of banks 6 and 7 land in a register on the spine, and the
+allocator's region tags hold through a multiplexer rather than clock gates. A far read hit then
+takes 12 cycles instead of 11. The change was reviewed like the plan, by a reviewer who had no
+part in it and read the requirements, the plan, the specification and the change. The reviewer
+worked credit loops, core reset in mid-traffic, ordering, latency, throughput and the new clock
+gates cycle by cycle, ran the bench once, and found no functional fault. The faults below were
+in figures and statements that the change had left stale or wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The far hit was stated as 12 cycles in the edge table but 11 in the summary table and
+       the README, and the bench still expected 9 cycles for banks 0, 4 and 6, so its latency
+       run only printed notes for five banks.
+     - medium
+     - All figures give 12 cycles for bank 3, 10 for banks 0, 4 and 6. The bench's stated
+       latencies follow.
+     - bench run ``test=latency``, which prints a note for any bank off its stated figure
+   * - 2
+     - The change adds about 3,200 flops and 1,150 multiplexers to the top, which grows the
+       spine, and no document recorded it.
+     - medium
+     - Specification, section Size, gives the added registers. The size row of the pending
+       list is updated from the next synthesis.
+     - the next top synthesis
+   * - 3
+     - The specification claimed that the bank's two credits keep up with both ports. With
+       both ports writing to one bank, the tap forwards at cycles 0, 1, 3, 4, 6 and 7, two
+       requests in three cycles, as before the change.
+     - medium
+     - The sentence now says the credit's round trip stays at three cycles and gives the rate.
+     - bench run ``test=workload`` (64 GB/s)

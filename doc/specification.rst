@@ -26,7 +26,7 @@ SRAM macros                   13 a bank, 104 in all
 Cells                         34,333 a partition and about 105,000 at the top, synthesized
                               (planned 25,000 and 16,000)
 Return bandwidth              2 ports x 32 B x 1.0 GHz = 64 GB/s
-Read hit to the farthest bank 11 cycles, limit 13
+Read hit to the farthest bank 12 cycles, limit 13
 ============================= ================================================================
 
 Regions, lines and recall
@@ -132,24 +132,28 @@ Edge  Stage                                                        Place
 ===== ============================================================ ==========================
 0     fabric input register                                        spine, west end
 1     request relay (banks 2 and 3 only)                           spine, middle
-2     bank input register, loaded from the tap queue               partition
-3     tag and region SRAMs capture the address                     partition
-4     lookup register: four-way tag compare, region compare,       partition
+2     tap output register                                          spine
+3     bank input register                                          partition
+4     tag and region SRAMs capture the address                     partition
+5     lookup register: four-way tag compare, region compare,       partition
       syndromes
-5     data SRAMs capture {set, way} for beat 0                     partition
-6     raw data register                                            partition
-7     corrected beat in the bank output register                   partition
-8     response merge register (banks 1, 2, 3, 5 and 7)             spine
-9     fabric output register                                       spine, west end
-10    beat 0 transferred at the port                               port
-11    beat 1 transferred at the port                               port
+6     data SRAMs capture {set, way} for beat 0                     partition
+7     raw data register                                            partition
+8     corrected beat in the bank output register                   partition
+9     response merge register (banks 1, 2, 3, 5 and 7)             spine
+10    fabric output register                                       spine, west end
+11    beat 0 transferred at the port                               port
+12    beat 1 transferred at the port                               port
 ===== ============================================================ ==========================
 
-Bank 3 needs both the relay and the merge stage, so its last beat leaves 11 edges after capture,
-against the limit of 13. Banks 0, 4 and 6 need neither and take 9. Should timing force one more
-stage, the SEC-DED correction moves into the raw data cycle to pay for it.
+Bank 3 needs both the relay and the merge stage, so its last beat leaves 12 edges after capture,
+against the limit of 13. Banks 0, 4 and 6 need neither and take 10. The tap output register at
+edge 2 was added after the first clock tree of the top (run 11), where requests that ran from the
+port through the tap's arbiter into the bank's pins missed the crossing's budget by 73 to 250 ps
+at every bank. Should timing force one more stage, the SEC-DED correction moves into the raw data
+cycle to pay for it.
 
-The tag read and the four-way compare share the cycle before edge 4. The SRAM's clock-to-output
+The tag read and the four-way compare share the cycle before edge 5. The SRAM's clock-to-output
 is 0.218 ns in its typical model, 0.24 ns derated, and the compare of four 20-bit tags and two
 18-bit region tags brings the cycle to about 0.6 ns (estimate). The compare uses the stored tags
 as read. The syndromes are computed beside it and only cancel the result when nonzero.
@@ -315,8 +319,11 @@ Request taps
 ~~~~~~~~~~~~
 
 Each fabric port drives one request bus along the spine. Each bank has a tap on the spine with a
-queue one entry deep for each port, bypassed when empty, whose output loads the bank input
-register. An uncontended request passes a tap without a cycle of its own. The bus is relayed
+queue one entry deep for each port, bypassed when empty, and a tap output register that drives
+the bank's request pins. An uncontended request passes a tap in one cycle, from the bus into the
+tap output register. A request credit that the bank returns counts in the cycle it arrives, which
+keeps the credit's round trip at three cycles despite the extra register. A bank then takes two
+requests in three cycles at most, as before. The bus is relayed
 once, near the middle of the spine, for banks 2 and 3. Each port counts one credit for each
 bank's tap, so no ready signal travels across the die. ``fabN_req_ready`` is driven from
 registers and is high when the fabric input register is empty or its request leaves in this
@@ -349,7 +356,12 @@ Egress chain and arbiter
 Line READs, WRITEBACKs and COMPLETEs leave each bank on its egress output and join a merge chain
 that runs east along the spine, with one stage at each column of banks. The chain is not latency
 critical. It grants a whole message at a time, once both beats of a two-beat message are stored in
-its input queue, and keeps each bank's order. The grant is registered, so a granted message leaves
+its input queue, and keeps each bank's order. The egress outputs of banks 6 and 7, whose wires
+reach the spine across banks 4 and 5, first land in a register where they meet the spine, one
+cycle ahead of their input queues; a landed beat has its place in the queue reserved by the
+bank's credit. Their responses do not land, since a bank's response credit returns only after
+its message has left the top's queue, and a landing register in that loop lowered the workload's
+return bandwidth from 64.0 to 60.2 GB/s in the bench. The grant is registered, so a granted message leaves
 its input queue for the chain register one cycle later, with its beats in consecutive cycles. An
 input whose message is leaving takes no part in that cycle's grant. At its east end the egress
 arbiter takes whole messages from the chain and from the allocator into one queue to the link, and
@@ -430,7 +442,10 @@ the requirements (Design review, DR-10). The planned size is corrected here from
 synthesis of ``rcc_top``: about 105,000 cells with 35,000 flops. The credits that the interface
 gives each bank (two response and two egress messages of two 256-bit beats) need about 25,700 of
 those flops in the egress queues, response buffers, tap entries, ingress buffer and miss
-places. Nothing is padded or cut to meet the estimate.
+places. Nothing is padded or cut to meet the estimate. Top run 11 synthesized 128,249 cells. The
+tap output registers (2,608 flops) and the egress landing registers of banks 6 and 7 (578 flops)
+that its clock tree called for add about 3,200 flops more, and the region tags' enable
+multiplexers about 1,150 cells.
 
 Resets
 ------

@@ -576,19 +576,17 @@ module rcc_top_allocator (
     end
   end
 
+  // The tags hold through a multiplexer rather than behind clock gates. The
+  // write enable comes from the table compare late in the cycle, and a gate,
+  // which the tree clocks about 250 ps ahead of its registers, missed it by
+  // up to 183.5 ps after run 11's tree.
   for (genvar i = 0; i < 64; i++) begin : g_tag
-    logic        tag_clk;
     logic [17:0] stored;
 
-    rcc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (tag_write && 6'(i) == {set, table_way}),
-      .test_enable (scan_en),
-      .gated_clk   (tag_clk)
-    );
-
-    always_ff @(posedge tag_clk) begin
-      stored <= tag_value;
+    always_ff @(posedge clk) begin
+      if (tag_write && 6'(i) == {set, table_way}) begin
+        stored <= tag_value;
+      end
     end
 
     assign entry_tag[i] = stored;

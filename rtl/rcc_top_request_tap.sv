@@ -1,4 +1,5 @@
-// Request tap of one bank: a bypassable one-entry queue for each fabric port.
+// Request tap of one bank: a bypassable one-entry queue for each fabric port,
+// and the tap output register that drives the bank's request pins.
 module rcc_top_request_tap (
   input  logic              clk,
   input  logic              rst_n,
@@ -63,7 +64,11 @@ module rcc_top_request_tap (
     end
   end
 
-  assign forward = (bank_credits != 2'd0) && (candidate != 2'b00);
+  // A credit from the bank counts in the cycle it arrives. The tap output
+  // register adds a cycle between a request leaving here and the bank's input
+  // register, and the bank's two credits would otherwise return too late for
+  // both ports to stream to one bank.
+  assign forward = ((bank_credits != 2'd0) || req_credit) && (candidate != 2'b00);
 
   // One-hot select of the four sources keeps the mux to an AND-OR per bit
   assign source[0] = !grant && queue_valid[0];
@@ -73,15 +78,33 @@ module rcc_top_request_tap (
   assign payload = ({324{source[0]}} & queue_payload[0]) | ({324{source[1]}} & bus_payload[0])
                  | ({324{source[2]}} & queue_payload[1]) | ({324{source[3]}} & bus_payload[1]);
 
+  // TAP OUTPUT REGISTER
+  // The bank's request pins are driven from registers on the spine, so that
+  // the wire to a bank's pins has the top's whole share of the crossing. With
+  // the pins driven through the port arbiter, the taps of run 11 missed the
+  // banks' budgets by 73 to 250 ps after the clock tree. The register loads
+  // whenever a request is here, so its gate enable needs no bank credit.
+  logic         out_clk;
+  logic [323:0] out_payload;
+
+  rcc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (candidate != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_payload <= payload;
+  end
+
   // BANK REQUEST
-  assign req_valid = forward;
-  assign req_port = grant;
-  assign req_write = payload[323];
-  assign req_addr = payload[322:297];
-  assign req_half = payload[296];
-  assign req_id = payload[295:288];
-  assign req_be = payload[287:256];
-  assign req_data = payload[255:0];
+  assign req_write = out_payload[323];
+  assign req_addr = out_payload[322:297];
+  assign req_half = out_payload[296];
+  assign req_id = out_payload[295:288];
+  assign req_be = out_payload[287:256];
+  assign req_data = out_payload[255:0];
 
   // STATE
   always_ff @(posedge clk) begin
@@ -90,6 +113,8 @@ module rcc_top_request_tap (
       bank_credits <= 2'd0;
       last_port <= 1'b0;
       port_credit <= 2'b00;
+      req_valid <= 1'b0;
+      req_port <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         queue_valid[p] <= candidate[p] && !(forward && grant == 1'(p));
@@ -99,6 +124,8 @@ module rcc_top_request_tap (
       if (forward) begin
         last_port <= grant;
       end
+      req_valid <= forward;
+      req_port <= grant;
     end
   end
 

@@ -1325,7 +1325,7 @@ module rcc_top_tb;
     bit [22:0] region = region_at(16'h0C3, 11);
     int latency [2][8];
     int far = 0;
-    int stated [8] = '{9, 11, 11, 11, 9, 11, 9, 11};
+    int stated [8] = '{10, 11, 12, 12, 10, 11, 10, 11};
     for (int bank = 0; bank < 8; bank++)
       void'(queue_read(0, bank_line(region, bank, 2)));
     wait_idle();
@@ -1346,7 +1346,7 @@ module rcc_top_tb;
         fail($sformatf("bank %0d read hit takes %0d cycles, over the specification's 13", bank, worst));
       if (worst > stated[bank] || (bank inside {0, 4, 6} && worst != stated[bank]))
         $display("note: bank %0d read hit takes %0d cycles where the interface states %s", bank, worst,
-                 bank inside {0, 4, 6} ? "9" : (bank == 3 ? "11" : "10 or 11"));
+                 bank inside {0, 4, 6} ? "10" : (bank == 3 ? "12" : "11 or 12"));
     end
     far = latency[0][3] > latency[1][3] ? latency[0][3] : latency[1][3];
     $display("FIGURE far_hit_cycles %0d", far);
