@@ -212,13 +212,15 @@ Third review
 ------------
 
 After the first clock tree of the top (run 11), requests now pass a tap output register before
-the bank's pins, the egress outputs of banks 6 and 7 land in a register on the spine, and the
+the bank's pins, every bank's egress output lands in a register on the spine, and the
 allocator's region tags hold through a multiplexer rather than clock gates. A far read hit then
 takes 12 cycles instead of 11. The change was reviewed like the plan, by a reviewer who had no
 part in it and read the requirements, the plan, the specification and the change. The reviewer
 worked credit loops, core reset in mid-traffic, ordering, latency, throughput and the new clock
 gates cycle by cycle, ran the bench once, and found no functional fault. The faults below were
-in figures and statements that the change had left stale or wrong.
+in figures and statements that the change had left stale or wrong. The reviewed change landed
+the egress of banks 6 and 7 only. Run 12's tree then showed bank 3's egress failing the same way,
+so the same register was given to every bank afterwards, and the bench was run again on it.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +240,7 @@ in figures and statements that the change had left stale or wrong.
        latencies follow.
      - bench run ``test=latency``, which prints a note for any bank off its stated figure
    * - 2
-     - The change adds about 3,200 flops and 1,150 multiplexers to the top, which grows the
+     - The change adds about 4,900 flops and 1,150 multiplexers to the top, which grows the
        spine, and no document recorded it.
      - medium
      - Specification, section Size, gives the added registers. The size row of the pending

@@ -356,10 +356,9 @@ Egress chain and arbiter
 Line READs, WRITEBACKs and COMPLETEs leave each bank on its egress output and join a merge chain
 that runs east along the spine, with one stage at each column of banks. The chain is not latency
 critical. It grants a whole message at a time, once both beats of a two-beat message are stored in
-its input queue, and keeps each bank's order. The egress outputs of banks 6 and 7, whose wires
-reach the spine across banks 4 and 5, first land in a register where they meet the spine, one
-cycle ahead of their input queues; a landed beat has its place in the queue reserved by the
-bank's credit. Their responses do not land, since a bank's response credit returns only after
+its input queue, and keeps each bank's order. Every bank's egress output first lands in a
+register on the spine, one cycle ahead of its input queue, and a landed beat has its place in the
+queue reserved by the bank's credit. Their responses do not land, since a bank's response credit returns only after
 its message has left the top's queue, and a landing register in that loop lowered the workload's
 return bandwidth from 64.0 to 60.2 GB/s in the bench. The grant is registered, so a granted message leaves
 its input queue for the chain register one cycle later, with its beats in consecutive cycles. An
@@ -443,8 +442,8 @@ synthesis of ``rcc_top``: about 105,000 cells with 35,000 flops. The credits tha
 gives each bank (two response and two egress messages of two 256-bit beats) need about 25,700 of
 those flops in the egress queues, response buffers, tap entries, ingress buffer and miss
 places. Nothing is padded or cut to meet the estimate. Top run 11 synthesized 128,249 cells. The
-tap output registers (2,608 flops) and the egress landing registers of banks 6 and 7 (578 flops)
-that its clock tree called for add about 3,200 flops more, and the region tags' enable
+tap output registers (2,608 flops) and the egress landing registers (2,312 flops)
+that its clock tree called for add about 4,900 flops more, and the region tags' enable
 multiplexers about 1,150 cells.
 
 Resets

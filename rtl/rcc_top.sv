@@ -148,45 +148,39 @@ module rcc_top (
                              egr_poison[b], egr_data[b]};
   end
 
-  // LANDING REGISTERS OF BANKS 6 AND 7
-  // Banks 6 and 7 face the channel north of banks 4 and 5, and their wires
-  // reach the spine across those banks. Their egress outputs land in a
-  // register where the wires meet the spine, so that the egress queue behind
-  // it gets a whole cycle: run 11's tree left these crossings up to 405 ps
-  // short, most of it in the queue entries' gate enables. A landed beat
-  // reaches its queue one cycle later and takes no place of its own, since the
-  // bank's credit already holds one there. Egress is not latency critical.
+  // EGRESS LANDING REGISTERS
+  // Every bank's egress output lands in a register on the spine, so that the
+  // wire from the bank's pins has a whole cycle and the egress queues' entry
+  // gates take their enables from registers. Run 11's tree left bank 6's
+  // egress 405 ps short and run 12's bank 3's 461 ps, most of it in those
+  // gates. A landed beat takes no place of its own, since the bank's credit
+  // already holds one in its queue, and egress is not latency critical.
   // Responses do not land: a bank gives a response credit back only after its
-  // message has left the top's queue, and with a landing register in that loop
-  // the workload's return bandwidth fell from 64.0 to 60.2 GB/s.
+  // message has left the top's queue, and a landing register in that loop
+  // lowered the workload's return bandwidth from 64.0 to 60.2 GB/s.
   logic [7:0]         egr_in_valid;
   logic [7:0][287:0]  egr_in_message;
 
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      egr_in_valid <= '0;
+    end else begin
+      egr_in_valid <= egr_valid;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_landing
-    if (b >= 6) begin : g_landed
-      logic egr_clk;
+    logic egr_clk;
 
-      always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-          egr_in_valid[b] <= 1'b0;
-        end else begin
-          egr_in_valid[b] <= egr_valid[b];
-        end
-      end
+    rcc_clock_gate u_egr_gate (
+      .clk         (clk),
+      .enable      (egr_valid[b]),
+      .test_enable (scan_en),
+      .gated_clk   (egr_clk)
+    );
 
-      rcc_clock_gate u_egr_gate (
-        .clk         (clk),
-        .enable      (egr_valid[b]),
-        .test_enable (scan_en),
-        .gated_clk   (egr_clk)
-      );
-
-      always_ff @(posedge egr_clk) begin
-        egr_in_message[b] <= egr_message[b];
-      end
-    end else begin : g_direct
-      assign egr_in_valid[b] = egr_valid[b];
-      assign egr_in_message[b] = egr_message[b];
+    always_ff @(posedge egr_clk) begin
+      egr_in_message[b] <= egr_message[b];
     end
   end
 
