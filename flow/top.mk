@@ -27,7 +27,14 @@ TOP_ORFS = $(TOP_ORFS_BASE) BANK_VIEWS=$(BANK_VIEWS)
 # latency the tree must balance. The footprint and pins are those of the placed bank's abstract.
 BANK_FINAL_VIEWS ?= $(TOP_SOURCES_DIR)/build/rcc_bank/views
 BANK_FINAL_VIEW_FILES = $(BANK_FINAL_VIEWS)/rcc_bank_slow.lib $(BANK_FINAL_VIEWS)/rcc_bank_fast.lib
-TOP_ORFS_FINAL = $(TOP_ORFS_BASE) BANK_VIEWS=$(BANK_FINAL_VIEWS)
+BANK_GDS ?= $(TOP_SOURCES_DIR)/build/rcc_bank/final.gds
+TOP_ORFS_FINAL = $(TOP_ORFS_BASE) BANK_VIEWS=$(BANK_FINAL_VIEWS) BANK_GDS=$(BANK_GDS)
+
+# A trial of the top's later stages can read a kept copy of an earlier bank's views and GDS, given
+# as BANK_FINAL_VIEWS and BANK_GDS with TOP_BANK_ROUTED and TOP_BANK_FINAL empty, while the bank is
+# being rebuilt. The keys hold the views' content, so the stages run again on the new bank's.
+TOP_BANK_ROUTED ?= bank-views
+TOP_BANK_FINAL  ?= bank-final
 
 # CONTENT KEYS
 # A stage reruns when the key of its inputs changes. A key file is rewritten only when its
@@ -133,7 +140,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 # and run 10's repair of all of them was stopped unfinished at -430 ps.
 TOP_LATE_REPAIR = TNS_END_PERCENT=10
 
-$(TOP_STAMPS)/cts.key: FORCE_TOP $(TOP_RESULTS)/3_place.odb | bank-views
+$(TOP_STAMPS)/cts.key: FORCE_TOP $(TOP_RESULTS)/3_place.odb | $(TOP_BANK_ROUTED)
 	$(call top_key,$(TOP_STAMPS)/place.key $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/pre_cts.tcl \
 	  $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl \
 	  $(BANK_FINAL_VIEW_FILES),$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
@@ -165,9 +172,8 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # FINISH
 # The GDS takes a copy of the bank's GDS for each instance.
-$(TOP_STAMPS)/final.key: FORCE_TOP $(TOP_RESULTS)/5_route.odb | bank-final
-	$(call top_key,$(TOP_STAMPS)/route.key $(TOP_FLOW_DIR)/pre_final_report.tcl \
-	  $(TOP_SOURCES_DIR)/build/rcc_bank/final.gds,$(TOP_DONT_USE))
+$(TOP_STAMPS)/final.key: FORCE_TOP $(TOP_RESULTS)/5_route.odb | $(TOP_BANK_FINAL)
+	$(call top_key,$(TOP_STAMPS)/route.key $(TOP_FLOW_DIR)/pre_final_report.tcl $(BANK_GDS),$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.key
 	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish do-gds
