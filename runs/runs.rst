@@ -12,7 +12,8 @@ scan-out buffers and denser M5 straps over the recall queue, and is routed and s
 14 is run 13 rebuilt from an empty build folder, with the same figures. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
-only. ``rcc_top_placed.png`` is run 11's.
+only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
+output registers and egress landing registers). ``rcc_top_placed.png`` is run 13's.
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
@@ -64,4 +65,10 @@ rcc_top 11  placed             -46.0     -16.0  -8.1   n/a       137,152  n/a  2
                                          ns
             tree, before       -405.2    -546.1 -102.4                                    rcc_top_cts_11.rst
             repair                       ns
+rcc_top 12  placed             -50.2     -12.0  +1.9   n/a       139,643  n/a  288,012    rcc_top_place_13.rst
+                                         ns
+            tree, before       -461.0    n/a    -112.1
+            repair, stopped
+rcc_top 13  placed             -1.8      -1.9   -8.1   n/a       147,313  n/a  294,643    rcc_top_place_13.rst
+                                         ps
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
