@@ -1,5 +1,5 @@
 rcc_top runs 12 and 13: chains by clock gate, and registers at the crossings
-=========================================================================
+============================================================================
 
 Run 11's clock tree failed on two counts (``rcc_top_cts_11.rst``): crossings between the top and
 the banks missed setup by up to 405 ps, and shift paths between registers behind different clock
