@@ -16,3 +16,9 @@ export ECO_CHAIN_HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN       = 3
 export ECO_SLEW_MARGIN       = 10
 export ECO_CAP_MARGIN        = 10
+
+# ROUTING
+# Bank run 15's ECO route reached one fault after 27 iterations and kept it
+# past the 42nd, each late iteration taking minutes. The router stops at 30,
+# and the nets of any fault left are routed again from scratch (eco.tcl).
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -672,6 +672,34 @@ file delete $drc_report
 set route_args [concat [list -output_drc $drc_report] $route_args]
 route {*}$route_args
 
+# Bank run 15's ECO route kept one spacing fault between a signal and VSS on
+# M3 through 60 iterations. The signal nets of any fault left lose their wires
+# and are routed again, at most twice.
+for { set round 1 } { $round <= 2 && [count_drc $drc_report] > 0 } { incr round } {
+  set stream [open $drc_report]
+  set names [regexp -all -inline -line {net:(\S+)} [read $stream]]
+  close $stream
+  set nets {}
+  foreach { match name } $names {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni { POWER GROUND } } {
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  if { $nets eq "" } {
+    break
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 790 "ECO: round $round: [llength $nets] nets with routing faults routed again"
+  route {*}$route_args
+}
+
 if {
   !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
   && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]
