@@ -9,7 +9,8 @@ detailed routing ended with no violation after 110 minutes, and its sign-off fig
 ``rcc_bank_signoff_11.rst``. Run 12 is the corrected lookup RTL with fanout and clock slew
 limits in the SDC, through the clock tree only. Run 13 adds a clock buffer at each SRAM, kept
 scan-out buffers and denser M5 straps over the recall queue, and is routed and signed off. Run
-14 is run 13 rebuilt from an empty build folder, with the same figures. The top's rows are
+14 is run 13 rebuilt from an empty build folder, with the same figures. Run 15 is the bank RTL
+of ``177192a`` with the ECO stage. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
@@ -48,6 +49,12 @@ rcc_bank 14 placed             +18.8     0      -0.1   n/a       35,395   n/a  2
             routed                                                        0
             ECO trial on a     +10.6     0      +2.0                      0               rcc_bank_eco_14.rst
             copy (sign-off)
+rcc_bank 15 placed             +20.9     0      -0.2   n/a       35,349   n/a  23,254     rcc_bank_eco_15.rst
+            tree               -4.9      -7.4   -6.2             40,797
+                                         ps
+            routed, before     -59.2                                      0
+            the ECO
+            ECO route stopped                                             1
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a  281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a  281,381    rcc_top_place_6.rst

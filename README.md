@@ -13,20 +13,21 @@ an APB4 register file.
 The design is **not signed off**. Both levels are built at full size. The bank (run 14, which
 rebuilt run 13 from an empty build folder with the same figures) is routed to GDS with its
 hand-off views, and its sign-off run ends OPEN: 26 checks pass and setup misses by 55.1 ps at SS,
-mostly at input ports. The top is placed (run 11, -46.0 ps) and has been through the clock tree
-with the banks' own clock chains; there, crossings to and from the far banks miss by up to 405 ps
-and shift paths between gated branches by up to 102 ps of hold, so the top is not routed and
-needs RTL and flow changes first. Bank runs 13 and 14 are the RTL of `5dd1ba7`, top run 11 the
-RTL of `2fba9ec`. The RTL of `177192a` adds four bank fixes and the egress stage's registered
-grant, which no physical run has built yet.
+mostly at input ports. Bank run 15, the current bank RTL with the post-route ECO stage, is routed
+with no fault, but the ECO's second routing kept one spacing fault, so it has no views or
+sign-off yet (`runs/rcc_bank_eco_15.rst`). The top is placed (run 13, RTL of `933ed50`, -1.8 ps
+on 2 endpoints) and has been through the clock tree on bank run 14's views; there, 1,823
+endpoints failed setup before repair, down to -225.5 ps, most of them the responses of banks 6
+and 7 into the port arbiters and the merge stage. The top is not routed. RTL freeze is not
+declared.
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Read hit to the farthest bank (bank 3) | at most 13 cycles | 11 cycles | bench run `test=latency` at `177192a` |
-| Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `177192a` |
-| Recall drain of a fully dirty region | about 128 egress beats | 209 cycles at seed 1, with other traffic running (mean of seeds 1 to 8: 206; 204 before the registered egress grant) | bench run `test=recall` at `177192a` |
+| Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles (11 before the tap output register) | bench run `test=latency` at `933ed50` |
+| Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `933ed50` |
+| Recall drain of a fully dirty region | about 128 egress beats | 215 cycles at seed 1, with other traffic running (209 before the egress landing registers) | bench run `test=recall` at `933ed50` |
 | Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -55.1 ps, 61 endpoints: 50 from the `fill_*` and `req_*` inputs through hold buffers, 11 into `last_place` at -12 ps or better (sign-off, extracted) | bank runs 13 and 14, `runs/rcc_bank_signoff_14.rst` |
 | Bank hold at FF | slack at least 0 | +1.9 ps (sign-off, extracted) | bank runs 13 and 14 |
 | Bank slew and clock slew | 320 ps, 60 ps at clock pins | met (electrical and clocks pass) | bank run 14 |
@@ -35,16 +36,17 @@ grant, which no physical run has built yet.
 | Bank power, workload activity | none set | 56.6 mW over the workload's traffic (0 to 9,632 ns) | bank run 14 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank run 14 |
 | Partition utilization | 54% | 53.5% placed, 55.9% after the tree | bank runs 13 and 14 |
-| SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 19.5% placed | bank run 14, top run 11 |
-| Top placed at SS | slack at least 0 | -46.0 ps, 1,118 endpoints (estimated wires) | top run 11, `runs/rcc_top_place_11.rst` |
-| Top after the clock tree, before repair | slack at least 0 | -405.2 ps, 6,749 endpoints, most on crossings to and from banks 3, 5, 6 and 7; hold -102.4 ps on shift paths | top run 11, `runs/rcc_top_cts_11.rst` |
+| SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 17.4% placed | bank run 14, top run 13 |
+| Top placed at SS | slack at least 0 | -1.8 ps, 2 endpoints (estimated wires; run 11: -46.0 ps, 1,118) | top run 13, `runs/rcc_top_place_13.rst` |
+| Top after the clock tree, before repair | slack at least 0 | -225.5 ps, 1,823 endpoints, 902 of them responses of banks 6 and 7 (run 11: -405.2 ps, 6,749); bank run 14's views | top run 13, `runs/rcc_top_cts_13.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -75.0 ps on 1,238 endpoints, hold at FF -67.0 ps on 2,024 after 1,005 hold buffers (placement parasitics); bank run 14's views | top run 13, `runs/rcc_top_cts_13.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -13.0 to +15.0 ps at SS, -16.7 to +11.6 ps at FF, estimated from the bank views' clock tree paths | top run 11, tree stage, `runs/rcc_top_cts_11.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the twelve runs 99.9% and 99.5% at `177192a` | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `177192a` | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the twelve runs 99.9% and 99.5% at `933ed50` | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `933ed50` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
-| Top size | 16,000 cells planned | 128,249 cells synthesized (run 10: 127,842; run 7, before the registered queue heads: 118,005) | top runs 7, 10 and 11 |
+| Top size | 16,000 cells planned | 139,356 cells synthesized, 43,279 flops (run 11: 128,249; the crossing registers add 4,920 flops) | top runs 11 and 13 |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -87,6 +89,17 @@ Closed:
 - The wrong fill buffer marked free (the bank draw's survivor at `rcc_bank_ingress.sv:204`) is
   caught by the workload's fill race in bank 3 (`f0a017a`). Its release offsets come from a
   sweep and must be swept again after a change of lookup or credit timing.
+- Registers at the crossings between the top and the banks (`9a3d95c`, `933ed50`): a tap
+  output register drives each bank's request pins, every bank's egress lands in a register on
+  the spine, and the allocator's region tags hold through a multiplexer instead of clock gates.
+  A far read hit takes 12 cycles (limit 13). At `933ed50` the bench passes 16 of 16 (64.0 GB/s),
+  coverage is 99.9% of lines and 99.5% of branches, and the mutant draws catch 29 of 30 and 19 of
+  20. The change had its own design review (design review, Third review). Top run 13 placed at
+  -1.8 ps on 2 endpoints, against -50.2 ps on 651 for run 12 with the old RTL
+  (`runs/rcc_top_place_13.rst`).
+- The top's chains keep the flops of one clock gate together (`7e96f9c`). On run 12's tree 8,600
+  endpoints failed hold and 832 of them were scan inputs, against 40,547, mostly scan inputs, in
+  run 11; `make scan-top` passed through all 36 chains of run 12's placement.
 
 Open:
 
@@ -97,27 +110,29 @@ Open:
   the final stage) repairs on extracted parasitics, mostly by giving those hold chains faster
   Vt, and routes again. On a copy of run 14's routed database it ended with no routing
   violation, and sign-off's timing on the result read setup +10.6 ps at SS and hold +2.0 ps at
-  FF (electrical, clocks, routing and DRC pass; `runs/rcc_bank_eco_14.rst`). No bank built by `make` has run the stage yet, so
-  the row stays in `signoff/pending`.
-- The top is not routed. After its clock tree (run 11, `runs/rcc_top_cts_11.rst`) 6,749
-  endpoints failed setup before repair, down to -405.2 ps: crossings to and from banks 3, 5, 6
-  and 7, whose pins lie far from the spine logic (bank 6's egress valid takes 750 ps of buffered
-  wire against the top's 600 ps share), and clock gate enables, which the tree clocks about
-  260 ps ahead of their registers. The queues' entry gates take their enable straight from a
-  bank's valid output. The placed bank's abstract hid both (its outputs come 226 ps earlier than
-  in the routed views). Setup repair of the worst tenth left -134.8 ps. Hold at FF failed on
-  40,547 endpoints, mostly shift paths that join registers behind different clock gates (up to
-  -121.6 ps), and the stage's hold repair had not finished after two hours. These call for RTL
-  and flow work before routing: registers at the far banks' egress and request crossings, gates
-  whose enables come from registers, and chains stitched per clock gate or with lockup latches.
-  The tree stage's repair now takes the worst tenth of the endpoints (`TOP_LATE_REPAIR`).
-- Flat timing, skew across the levels, the IR split, scan shift through the routed top and the
-  top's sign-off have not run on real data.
-- With the registered egress grant (`a912c74`) a placement trial of the top had no failing
-  egress endpoint (worst +62.2 ps) but ended at -90.9 ps, because the placer put the response
-  merge of banks 2 and 3 244 um further east, and its credit path to the port arbitration and
-  back now leads (-20.8 ps in run 11). One queue alone now sends a READ every two cycles and a
-  writeback every three; no bench figure measures that case.
+  FF (electrical, clocks, routing and DRC pass; `runs/rcc_bank_eco_14.rst`). Bank run 15 ran the
+  stage from `make` on the current bank RTL (routed before it with no fault, -59.2 ps at SS
+  extracted): its repair reached +20.0 ps on its own estimate, but its routing kept one M3
+  spacing fault to VSS through 42 iterations and was stopped (`runs/rcc_bank_eco_15.rst`). The
+  stage now stops the router after 30 iterations and routes the nets of any fault left again
+  (`9b2cbfd`, not yet run to the end), so the row stays in `signoff/pending`.
+- The top is not routed. Run 13's clock tree (a trial on bank run 14's views, 74 minutes,
+  `runs/rcc_top_cts_13.rst`) left setup at -75.0 ps on 1,238 endpoints and hold at FF at
+  -67.0 ps on 2,024 after 1,005 hold buffers. The setup misses are the responses of banks 6 and
+  7 into the port arbiters and the merge stage: the bypass and the arbitration take 625 ps after
+  191 ps of wire. A landing register there lowered the bench's return bandwidth to 60.2 GB/s,
+  because a bank holds two response credits and gets one back only when its message has left the
+  top's queue. The next RTL change gives each bank three response credits and the top's response
+  queues room for three messages, so that those responses can land; it needs another bank run.
+  The hold misses left are the fabric request inputs, whose minimum budget of 0 counts from the
+  top's mean arrival, the bank egress outputs into the landing registers, and register pairs in
+  the egress stage. Global routing of run 13 on the same views was started at the end of this
+  session and is not recorded.
+- The fill race's release offsets in the bench were not swept again after the tap output
+  register changed the request timing. The top's draw still catches 29 of 30 (its survivor in
+  `rcc_bank_ingress` is bank 0's, where the race does not run).
+- With the registered egress grant (`a912c74`) one egress queue alone sends a READ every two
+  cycles and a writeback every three; no bench figure measures that case.
 - Top run 8's placement ended at -474.9 ps with the same RTL as run 7 (-97.3 ps) and the new
   constraints; we did not find which change moved the egress arbiter's queues. Run 9's RTL
   change took those paths off the read pointers.
@@ -131,9 +146,9 @@ Open:
   (`rcc_bank_lookup.sv:688`), and a COMPLETE waiting for egress queue room
   (`rcc_bank_walker.sv:162`). The READ waiting for room is reached in the bank's bench at
   `f0a017a`.
-- The top is about 128,000 cells against the plan's 16,000 (the locked limit allows 48,000 at
-  synthesis). Most of it is the flops of the spine queues that the credits require; see the
-  specification, section Size. The partition is 35,000 cells against the plan's 25,000.
+- The top is about 139,000 cells against the plan's 16,000 (the locked limit allows 48,000 at
+  synthesis). Most of it is the flops of the spine queues that the credits require and the
+  registers at the crossings; see the specification, section Size. The partition is 35,000 cells against the plan's 25,000.
 - The region model runs at one way with two regions and two banks; the two-way, three-region
   size did not finish in five minutes. The model ends a home recall that meets a local eviction
   with RECALL_DONE alone, while the RTL sends RELEASE and then RECALL_DONE; both are legal for the
@@ -142,11 +157,9 @@ Open:
   that shift paths get hold repair; they carry data only in shift cycles, at the shift mode's
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
-- `make signoff` has not run as one command. This pass built its stages from an empty build
-  folder on a new machine through the bank's sign-off and the top's tree stage (with a second
-  `make` running the bank's final stage again, since fixed). RTL freeze has not been declared:
-  the top's crossings above need RTL changes, and the bank's RTL changed after run 14
-  (`177192a`), so both levels must be built again.
+- `make signoff` has not run as one command. RTL freeze has not been declared: the response
+  credit change above is still to come, and neither level has been built to the end with the RTL
+  of `933ed50`.
 
 ## Using the repository
 
