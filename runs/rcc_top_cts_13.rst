@@ -40,9 +40,10 @@ The port's arbitration takes 625 ps from the queue's bypass to the output regist
 output register is clocked 53 ps ahead of the top's mean. A landing register would give this
 path a whole cycle, but in the bench it lowered the return bandwidth to 60.2 GB/s, because a
 bank returns its response credit only when its message has left the top's queue and holds two.
-The next change therefore gives each bank three response credits, with room for three messages
-in the top's response queues, so that the responses of banks 6 and 7 can land. That changes the
-bank's RTL, and so needs another bank run.
+A bench trial after this run gave each bank three response credits, with room for three
+messages in the top's response queues, and landed the responses of banks 6 and 7. It returned
+55.95 GB/s, worse than with two credits, so the credit loop does not explain the loss on its own.
+The response crossings of banks 6 and 7 remain open.
 
 We did not count run 13's hold misses on the tree as built. On run 12's (same chains, old RTL)
 8,600 endpoints failed hold at FF, mostly input ports (link and fabric inputs against their

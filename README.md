@@ -122,8 +122,10 @@ Open:
   7 into the port arbiters and the merge stage: the bypass and the arbitration take 625 ps after
   191 ps of wire. A landing register there lowered the bench's return bandwidth to 60.2 GB/s,
   because a bank holds two response credits and gets one back only when its message has left the
-  top's queue. The next RTL change gives each bank three response credits and the top's response
-  queues room for three messages, so that those responses can land; it needs another bank run.
+  top's queue. A bench trial that gave each bank three response credits and the top's response
+  queues room for three messages, with the responses of banks 6 and 7 landing, did worse
+  (55.95 GB/s, response gaps 249 and 254 in 2,000 cycles), so the credit loop is not the whole
+  cause, and we have not found the rest. The trial was not committed.
   The hold misses left are the fabric request inputs, whose minimum budget of 0 counts from the
   top's mean arrival, the bank egress outputs into the landing registers, and register pairs in
   the egress stage. Global routing of run 13 on the same views was started at the end of this
