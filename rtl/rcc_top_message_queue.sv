@@ -45,7 +45,9 @@ module rcc_top_message_queue #(
     // the next cycle, so that the read pointer's select tree stays off the
     // consumer's paths. It reads as the entry at the read pointer would. Its
     // load depends on the consumer's take, which settles late in the cycle, so
-    // it holds through a multiplexer rather than behind a clock gate.
+    // it holds through a multiplexer rather than behind a clock gate. An empty
+    // queue loads its head whether a beat arrives or not, which keeps the
+    // arriving valid off the wide multiplexer.
     logic [WIDTH-1:0] second;
     logic [WIDTH-1:0] head;
     logic             head_load;
@@ -57,7 +59,7 @@ module rcc_top_message_queue #(
       end
     end
 
-    assign head_load = pop ? (count >= 3'd2 || in_valid) : (empty && in_valid);
+    assign head_load = pop || empty;
 
     always_ff @(posedge clk) begin
       if (head_load) begin
