@@ -362,12 +362,21 @@ queue reserved by the bank's credit. Their responses do not land, since a bank's
 its message has left the top's queue, and a landing register in that loop lowered the workload's
 return bandwidth from 64.0 to 60.2 GB/s in the bench. The grant is registered, so a granted message leaves
 its input queue for the chain register one cycle later, with its beats in consecutive cycles. An
-input whose message is leaving takes no part in that cycle's grant. At its east end the egress
-arbiter takes whole messages from the chain and from the allocator into one queue to the link, and
-sends one beat a cycle while it holds a link credit. The chain queue in front of the arbiter holds
-four beats, and the chain counts one credit for each. A credit returns three cycles after its grant
-at the earliest, so with three places writebacks would leave at two beats in three cycles. COMPLETEs
-are taken by the allocator there and never reach the link.
+input whose message is leaving takes no part in that cycle's grant.
+
+At its east end the egress arbiter takes whole messages from the chain, from banks 2 and 3 and
+from the allocator into one queue to the link, and sends one beat a cycle while it holds a link
+credit. COMPLETEs are taken by the allocator there and never reach the link. The arbiter's queues
+are not bypassed and its grant is registered, so that a grant starts from registers only. A beat
+granted in one cycle leaves its queue and loads the link output register in the next, and reaches
+the link three cycles after it arrives at the arbiter at the earliest. A source whose beat is
+leaving competes with the beat behind it, so one source alone can still send a beat every cycle.
+The arbiter keeps its own copy of the last bit and type of every beat in its queues, which lets a
+grant depend on a few small registers rather than on the queues' heads.
+
+The chain queue holds four beats, and the chain counts one credit for each. The arbiter returns a
+credit in the cycle its beat leaves the queue, four cycles after the chain's grant at the
+earliest, so with three places writebacks would leave at three beats in four cycles.
 
 Ingress steering
 ~~~~~~~~~~~~~~~~
