@@ -19,7 +19,7 @@ module rcc_top_egress_stage #(
 );
 
   // Beats of room in the queue behind the chain register. A credit comes back
-  // three cycles after its grant at the earliest, so four keep writebacks at a
+  // four cycles after its grant at the earliest, so four keep writebacks at a
   // beat a cycle.
   localparam logic [2:0] DOWNSTREAM_DEPTH = 3'd4;
 
@@ -61,54 +61,68 @@ module rcc_top_egress_stage #(
   // registers' load. A queue that is sending in this cycle takes no part in
   // the search, since its next head is not known yet.
   logic [INPUTS-1:0] take;        // heads leaving in this cycle
+  logic [INPUTS-1:0] select;      // the same, for the chain register
+  logic              send;        // the same, for the chain register's gate
   logic              take_more;   // beat 0 of a two-beat message is leaving
-  logic [2:0]        pointer;
-  logic [2:0]        credits;
-  logic [2:0]        available;
-  logic              found;
-  logic [2:0]        found_input;
-  logic [2:0]        need;
-  logic              start;
-  logic [INPUTS-1:0] grant;
-  logic [287:0]      send_data;
-  logic [2:0]        send_bank;
-  logic              send_clk;
+  logic [2:0]              pointer;
+  logic [2:0]              credits;
+  logic [2:0]              available;
+  logic                    room_one;
+  logic                    room_two;
+  logic [INPUTS-1:0][2:0]  distance;    // search order after the pointer, from 1
+  logic [INPUTS-1:0]       ready;
+  logic [INPUTS-1:0]       win;
+  logic                    found;
+  logic [2:0]              found_input;
+  logic                    two_beats;
+  logic                    start;
+  logic [INPUTS-1:0]       grant;
+  logic [287:0]            send_data;
+  logic [2:0]              send_bank;
+  logic                    send_clk;
 
   assign available = credits + 3'(downstream_credit);
+  assign room_one = (credits != 3'd0) || downstream_credit;
+  assign room_two = (credits >= 3'd2) || (credits == 3'd1 && downstream_credit);
 
   // A message is granted only whole and with room behind for all its beats,
-  // so that a writeback leaves here in two consecutive cycles.
-  always_comb begin
-    found = 1'b0;
-    found_input = pointer;
-    need = 3'd0;
-    for (int k = 1; k <= INPUTS; k++) begin
-      int index;
-      index = int'(pointer) + k;
-      if (index >= INPUTS) begin
-        index = index - INPUTS;
-      end
-      if (!found && !take[index] && head_valid[index] && head_whole[index]
-          && (head_last[index] ? 3'd1 : 3'd2) <= available) begin
-        found = 1'b1;
-        found_input = 3'(index);
-        need = head_last[index] ? 3'd1 : 3'd2;
-      end
-    end
-  end
-
-  assign start = found && !take_more;
-  assign head_take = take;
-
+  // so that a writeback leaves here in two consecutive cycles. The search
+  // order depends on the pointer alone, and each input wins when no input
+  // ahead of it is ready.
   always_comb begin
     for (int i = 0; i < INPUTS; i++) begin
-      grant[i] = start && found_input == 3'(i);
+      distance[i] = (3'(i) > pointer) ? 3'(i) - pointer : 3'(i + INPUTS) - pointer;
+      ready[i] = !take[i] && head_valid[i] && head_whole[i] && (head_last[i] ? room_one : room_two);
+    end
+    for (int a = 0; a < INPUTS; a++) begin
+      win[a] = ready[a];
+      for (int b = 0; b < INPUTS; b++) begin
+        if (b != a && ready[b] && distance[b] < distance[a]) begin
+          win[a] = 1'b0;
+        end
+      end
     end
   end
+
+  always_comb begin
+    found_input = pointer;
+    for (int i = 0; i < INPUTS; i++) begin
+      if (win[i]) begin
+        found_input = 3'(i);
+      end
+    end
+  end
+
+  assign found = |ready;
+  assign two_beats = |(win & ~head_last);
+  assign start = found && !take_more;
+  assign head_take = take;
+  assign grant = {INPUTS{start}} & win;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take <= '0;
+      send <= 1'b0;
       take_more <= 1'b0;
       pointer <= 3'(INPUTS - 1);
       credits <= DOWNSTREAM_DEPTH;
@@ -116,29 +130,40 @@ module rcc_top_egress_stage #(
     end else begin
       if (!take_more) begin
         take <= grant;
+        send <= start;
       end
-      take_more <= start && need == 3'd2;
+      take_more <= start && two_beats;
       if (start) begin
         pointer <= found_input;
       end
-      credits <= available - (start ? need : 3'd0);
+      credits <= !start ? available : two_beats ? available - 3'd2 : available - 3'd1;
       chain_valid <= |take;
     end
   end
 
   // CHAIN REGISTER
+  // The queues and the chain register sit apart on the spine, so the grant is
+  // kept in separate registers for each. The selects have no reset, to keep
+  // synthesis from merging them with the takes. They load zeros during reset,
+  // since no queue holds a message then.
+  always_ff @(posedge clk) begin
+    if (!take_more) begin
+      select <= grant;
+    end
+  end
+
   always_comb begin
     send_data = '0;
     send_bank = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      send_data = send_data | ({288{take[i]}} & head_data[i]);
-      send_bank = send_bank | ({3{take[i]}} & BANKS[3 * i +: 3]);
+      send_data = send_data | ({288{select[i]}} & head_data[i]);
+      send_bank = send_bank | ({3{select[i]}} & BANKS[3 * i +: 3]);
     end
   end
 
   rcc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (|take),
+    .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (send_clk)
   );
