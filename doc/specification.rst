@@ -372,7 +372,8 @@ granted in one cycle leaves its queue and loads the link output register in the 
 the link three cycles after it arrives at the arbiter at the earliest. A source whose beat is
 leaving competes with the beat behind it, so one source alone can still send a beat every cycle.
 The arbiter keeps its own copy of the last bit and type of every beat in its queues, which lets a
-grant depend on a few small registers rather than on the queues' heads.
+grant depend on a few small registers rather than on the queues' heads. An assertion checks
+that every beat leaving an arbiter queue has the last bit and type that were granted.
 
 The chain queue holds four beats, and the chain counts one credit for each. The arbiter returns a
 credit in the cycle its beat leaves the queue, four cycles after the chain's grant at the

@@ -175,6 +175,9 @@ module rcc_top_egress_stage #(
   // CHECKS
   assert property (@(negedge clk) disable iff (!rst_n) (take & (take - 1'b1)) == '0);
 
+  // The chain register's copies of the grant agree with the takes.
+  assert property (@(negedge clk) disable iff (!rst_n) select == take && send == |take);
+
   // A beat 0 in the chain register has its beat 1 leaving the same bank's queue.
   assert property (@(negedge clk) disable iff (!rst_n)
                    !(chain_valid && !chain_data[287]) || (|take && send_bank == chain_data[290:288]));
