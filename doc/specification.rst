@@ -375,9 +375,10 @@ The arbiter keeps its own copy of the last bit and type of every beat in its que
 grant depend on a few small registers rather than on the queues' heads. An assertion checks
 that every beat leaving an arbiter queue has the last bit and type that were granted.
 
-The chain queue holds four beats, and the chain counts one credit for each. The arbiter returns a
+The chain queue holds five beats, and the chain counts one credit for each. The arbiter returns a
 credit in the cycle its beat leaves the queue, four cycles after the chain's grant at the
-earliest, so with three places writebacks would leave at three beats in four cycles.
+earliest. The chain grants a writeback only with room for both its beats, so with four places
+writebacks would leave at four beats in five cycles.
 
 Ingress steering
 ~~~~~~~~~~~~~~~~

@@ -56,7 +56,7 @@ module rcc_top_egress_arbiter (
 
   rcc_top_message_queue #(
     .WIDTH          (291),
-    .DEPTH          (4),       // DOWNSTREAM_DEPTH of the egress stage
+    .DEPTH          (5),       // DOWNSTREAM_DEPTH of the egress stage
     .LAST_BIT       (287),
     .MESSAGE_CREDIT (1'b0),
     .BYPASS         (1'b0)
@@ -101,10 +101,11 @@ module rcc_top_egress_arbiter (
   // each queue, with a one-hot pointer to the first beat not yet granted, so
   // that a grant depends on a few small registers rather than on the queues'
   // heads and their wide pointers. A beat granted in this cycle leaves its
-  // queue in the next.
-  logic [2:0][3:0][3:0] header;
-  logic [2:0][3:0]      header_write;   // place of the next arriving beat
-  logic [2:0][3:0]      header_read;    // place of the first beat not granted
+  // queue in the next. Each copy has a place for every beat of the deepest
+  // queue.
+  logic [2:0][4:0][3:0] header;
+  logic [2:0][4:0]      header_write;   // place of the next arriving beat
+  logic [2:0][4:0]      header_read;    // place of the first beat not granted
   logic [2:0][2:0]      waiting;        // beats stored and not granted
   logic [2:0][2:0]      waiting_next;   // the same, with this cycle's arrival
   logic [2:0][3:0]      view;           // {last, type} of the first beat not granted
@@ -117,7 +118,7 @@ module rcc_top_egress_arbiter (
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       view[s] = '0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         view[s] = view[s] | ({4{header_read[s][i]}} & header[s][i]);
       end
       view_valid[s] = (waiting[s] != 3'd0);
@@ -261,8 +262,8 @@ module rcc_top_egress_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_write <= {3{4'b0001}};
-      header_read <= {3{4'b0001}};
+      header_write <= {3{5'b00001}};
+      header_read <= {3{5'b00001}};
       waiting <= '0;
       link_credits <= 5'd0;
       holding <= 1'b0;
@@ -278,10 +279,10 @@ module rcc_top_egress_arbiter (
     end else begin
       for (int s = 0; s < 3; s++) begin
         if (in_valid[s]) begin
-          header_write[s] <= {header_write[s][2:0], header_write[s][3]};
+          header_write[s] <= {header_write[s][3:0], header_write[s][4]};
         end
         if (grant[s]) begin
-          header_read[s] <= {header_read[s][2:0], header_read[s][3]};
+          header_read[s] <= {header_read[s][3:0], header_read[s][4]};
         end
         waiting[s] <= grant[s] ? waiting_next[s] - 3'd1 : waiting_next[s];
       end
@@ -305,13 +306,13 @@ module rcc_top_egress_arbiter (
 
       // The chain's credit returns in the cycle its beat leaves the queue
       // rather than one later, which keeps the loop through the egress stage
-      // at four cycles and its four credits at a beat a cycle.
+      // at four cycles.
       chain_credit <= grant[0];
     end
   end
 
   for (genvar s = 0; s < 3; s++) begin : g_header
-    for (genvar i = 0; i < 4; i++) begin : g_place
+    for (genvar i = 0; i < 5; i++) begin : g_place
       always_ff @(posedge clk) begin
         if (in_valid[s] && header_write[s][i]) begin
           header[s][i] <= in_header[s];

@@ -19,9 +19,9 @@ module rcc_top_egress_stage #(
 );
 
   // Beats of room in the queue behind the chain register. A credit comes back
-  // four cycles after its grant at the earliest, so four keep writebacks at a
-  // beat a cycle.
-  localparam logic [2:0] DOWNSTREAM_DEPTH = 3'd4;
+  // four cycles after its grant at the earliest, and a writeback is granted
+  // only with room for both beats, so five keep writebacks at a beat a cycle.
+  localparam logic [2:0] DOWNSTREAM_DEPTH = 3'd5;
 
   logic [INPUTS-1:0]        head_valid;
   logic [INPUTS-1:0][287:0] head_data;

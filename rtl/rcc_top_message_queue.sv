@@ -1,7 +1,7 @@
 // Beat queue, bypassed when empty, that returns a credit as its places free.
 module rcc_top_message_queue #(
   parameter int WIDTH          = 268,
-  parameter int DEPTH          = 4,      // 2 to 4 beats
+  parameter int DEPTH          = 4,      // 2 to 7 beats
   parameter int LAST_BIT       = 257,
   parameter bit MESSAGE_CREDIT = 1'b1,   // one credit per message, else one per beat
   parameter bit BYPASS         = 1'b1
@@ -18,15 +18,17 @@ module rcc_top_message_queue #(
   output logic             credit
 );
 
-  logic [WIDTH-1:0] entry_data [DEPTH];
-  logic [1:0]       read_pointer;
-  logic [1:0]       write_pointer;
-  logic [2:0]       count;
-  logic             empty;
-  logic             store;
-  logic             pop;
-  logic [1:0]       read_pointer_next;
-  logic [1:0]       write_pointer_next;
+  localparam int POINTER_BITS = (DEPTH > 4) ? 3 : 2;
+
+  logic [WIDTH-1:0]        entry_data [DEPTH];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [2:0]              count;
+  logic                    empty;
+  logic                    store;
+  logic                    pop;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_next;
 
   // HEAD
   assign empty = (count == 3'd0);
@@ -37,7 +39,7 @@ module rcc_top_message_queue #(
     always_comb begin
       out_data = {WIDTH{empty}} & in_data;
       for (int i = 0; i < DEPTH; i++) begin
-        out_data = out_data | ({WIDTH{!empty && read_pointer == 2'(i)}} & entry_data[i]);
+        out_data = out_data | ({WIDTH{!empty && read_pointer == POINTER_BITS'(i)}} & entry_data[i]);
       end
     end
   end else begin : g_registered_head
@@ -55,7 +57,7 @@ module rcc_top_message_queue #(
     always_comb begin
       second = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        second = second | ({WIDTH{read_pointer_next == 2'(i)}} & entry_data[i]);
+        second = second | ({WIDTH{read_pointer_next == POINTER_BITS'(i)}} & entry_data[i]);
       end
     end
 
@@ -76,14 +78,14 @@ module rcc_top_message_queue #(
   assign pop = out_take && !empty;
   assign store = in_valid && !(BYPASS && empty && out_take);
 
-  assign read_pointer_next = (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
-  assign write_pointer_next = (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+  assign read_pointer_next = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign write_pointer_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
 
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
+      read_pointer <= '0;
+      write_pointer <= '0;
       count <= 3'd0;
       credit <= 1'b0;
     end else begin
@@ -112,7 +114,7 @@ module rcc_top_message_queue #(
 
     rcc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && write_pointer == 2'(i)),
+      .enable      (in_valid && write_pointer == POINTER_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
