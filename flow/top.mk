@@ -13,10 +13,15 @@ TECH_LEF_FILE  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Flows run on four threads, and routing on eight. DFFHQx4 has no scan twin, so flops map to
 # DFFHQN, which the floorplan swaps for scan flops. Synthesis must not pick scan flops, but repair
 # may size them. The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
+# After synthesis the platform's weak cells stay barred except the hold buffers HB1xp67 to HB4xp67,
+# which repair needs at the fabric and link inputs (run 13's tree: 1,005 buffers of BUFx2 and
+# still 648 input pins short of hold).
 TOP_CORES          = 4
 TOP_ROUTE_CORES    = 8
 TOP_DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+TOP_WEAK_CELLS     = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                     AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
+TOP_DONT_USE       = *x1p*_ASAP7* $(TOP_WEAK_CELLS) ICG* DFFHQx4_ASAP7*
 # The stage goals given to ORFS must run in order, also under make -j.
 TOP_ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
                 WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_CORES) TOP_BUILD=$(TOP_BUILD) \
@@ -142,7 +147,8 @@ TOP_LATE_REPAIR = TNS_END_PERCENT=10
 
 $(TOP_STAMPS)/cts.key: FORCE_TOP $(TOP_RESULTS)/3_place.odb | $(TOP_BANK_ROUTED)
 	$(call top_key,$(TOP_STAMPS)/place.key $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/pre_cts.tcl \
-	  $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl \
+	  $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/port_clocks.tcl $(TOP_SOURCES_DIR)/flow/common/clock.tcl \
+	  $(TOP_SOURCES_DIR)/flow/common/report.tcl \
 	  $(BANK_FINAL_VIEW_FILES),$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.key
@@ -154,13 +160,13 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 # Global and detailed routing are stages of their own, so that a stopped detailed route starts
 # again from the global routes.
 $(TOP_STAMPS)/grt.key: FORCE_TOP $(TOP_RESULTS)/4_cts.odb
-	$(call top_key,$(TOP_STAMPS)/cts.key $(TOP_FLOW_DIR)/route.mk,$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
+	$(call top_key,$(TOP_STAMPS)/cts.key $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/pre_global_route.tcl,$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.key
 	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LATE_REPAIR) do-5_1_grt
 
 $(TOP_STAMPS)/route.key: FORCE_TOP $(TOP_RESULTS)/5_1_grt.odb
-	$(call top_key,$(TOP_STAMPS)/grt.key $(TOP_FLOW_DIR)/route.mk,$(TOP_DONT_USE) $(TOP_ROUTE_CORES))
+	$(call top_key,$(TOP_STAMPS)/grt.key $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/pre_detail_route.tcl,$(TOP_DONT_USE) $(TOP_ROUTE_CORES))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.key
 	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(TOP_ROUTE_CORES) \

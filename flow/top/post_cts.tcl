@@ -18,6 +18,10 @@ set chains [build_partition_clocks $::env(RESULTS_DIR)/partition_clocks.txt \
 estimate_parasitics -placement
 report_partition_clocks $chains $bank_latency
 
+# PORT REGISTERS
+source [file join [file dirname [info script]] port_clocks.tcl]
+balance_port_gates BUFx2_ASAP7_75t_R {fab* lnk*} 20
+
 # TREE AS BUILT
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 \

@@ -1,0 +1,12 @@
+# Global routing over the partitions.
+# The global router blocks the top routing layer over a hard block whose obstructions reach the
+# layer just below it (GlobalRouter extendObstructions: obstructions on max - 1 block max). The
+# bank obstructs M1 to M6, so with M7 as the top layer no route may cross a bank, and the
+# signals of banks 6 and 7 crowd the 12 um channels and the die's edges (run 13: about 18,000
+# gcells in overflow, most of them with no capacity over banks 4 and 5 and in the notch). The
+# floorplan has banks 6 and 7 reach the spine over banks 4 and 5 on M7, so the global router
+# gets M8 as its top layer with no capacity on it: M7 over the banks is then free, and no
+# signal is planned on M8, which carries power. Detailed routing is held to M7 again by
+# pre_detail_route.tcl.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M8 1.0
