@@ -10,3 +10,9 @@
 # pre_detail_route.tcl.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M8 1.0
+
+# The router halves M7 over the banks for vias that never come there, and the platform takes
+# another quarter. That left 3 tracks a gcell, against the 8 that the M7 pitch gives, for the
+# signals of banks 6 and 7 crossing banks 4 and 5 (run 13, second global route: 5,594 gcells over
+# bank 5 at 4 on 3). M7 gets no further reduction.
+set_global_routing_layer_adjustment M7 0
