@@ -134,7 +134,8 @@ With requests spread across the banks and ``fabN_rsp_ready`` high, each port ret
 every cycle (32 bytes a cycle at 1.0 GHz, 64 GB/s for both ports). A read hit to bank 3, the
 farthest bank, with no other traffic, returns its last beat 12 cycles after the edge that
 accepts the request, measured from the accepting edge to the edge on which the last beat is
-transferred. The limit is 13. Banks 0, 4 and 6 take 10 cycles, the others 11 or 12.
+transferred. The limit is 13. Banks 0 and 4 take 10 cycles, banks 1, 5 and 6 take 11, and banks
+2, 3 and 7 take 12.
 
 Link
 ----

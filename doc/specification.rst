@@ -147,7 +147,9 @@ Edge  Stage                                                        Place
 ===== ============================================================ ==========================
 
 Bank 3 needs both the relay and the merge stage, so its last beat leaves 12 edges after capture,
-against the limit of 13. Banks 0, 4 and 6 need neither and take 10. The tap output register at
+against the limit of 13. Banks 0 and 4 need neither and take 10. The responses of banks 6 and 7
+land in a register on the spine first (Response tree), so bank 6 takes 11 edges and bank 7, which
+also passes the merge stage, takes 12. The tap output register at
 edge 2 was added after the first clock tree of the top (run 11), where requests that ran from the
 port through the tap's arbiter into the bank's pins missed the crossing's budget by 73 to 250 ps
 at every bank. Should timing force one more stage, the SEC-DED correction moves into the raw data
@@ -339,13 +341,34 @@ at their column, and banks 2 and 3 in another near bank 2. These two stages and 
 * A grant holds from beat 0 to the beat marked last, so the beats of a read stay adjacent.
 * Every merge input has a buffer, bypassed when empty, of as many messages as the response
   credits it gives its bank.
-* Each merge register feeds a one-message queue for each port, and the merge stage counts a
-  credit for each port. A message for a port that is busy with another input then waits in its
+* Each merge register feeds a queue of three beats for each port, and the merge stage counts a
+  credit for each beat. A message for a port that is busy with another input then waits in its
   own queue and never stops the merge for the other port.
+* A merge stage starts a message only when the port's queue has room for all its beats, and can
+  send one port a beat every cycle.
 * The arbiters weight each input by the banks behind it (3 for banks 1, 5 and 7, 2 for banks 2
   and 3, 1 for each other bank), so every bank gets an equal share under load.
-* No response passes more than one register between its bank output register and the fabric
-  output register.
+* The responses of banks 6 and 7 land in a register on the spine before their buffers. Bank 6's
+  response then passes one register between its bank output register and the fabric output
+  register, and bank 7's two. Every other response passes at most one.
+
+The wires from banks 6 and 7 cross banks 4 and 5 to reach the spine. Without the landing register
+they ran through a buffer's bypass into an arbiter in the same cycle, and top run 13's clock tree
+left them 225 ps short. A landed beat takes no place of its own, because the bank's credit has
+already reserved one in its buffer. The landing lengthens the credit loop of banks 6 and 7 by a
+cycle, which two credits cover.
+
+The queue behind a merge register returns a credit one cycle after each beat leaves it. With room
+for one message only, a second message to the same port waited for both credits of the first, and
+the port was idle for a cycle between the two. In the workload this happened once the landing
+registers had moved the messages of banks 2 and 3 together, and the return bandwidth fell from
+64.0 to 60.2 GB/s. A third response credit per bank made it worse (55.95 GB/s), because fuller
+buffers ahead of the merge stages sent more messages to one port back to back. The third beat
+of room removes the idle cycle.
+
+Each arbiter derives its one-hot grant from the valid inputs and a table, indexed by its pointer,
+of the inputs that come before each input. The 268-bit select then follows the grant after a few
+gates, rather than after a search through the pointer's slots.
 
 Because a bank has one response stream, a port that holds ``fabN_rsp_ready`` low also holds up
 that bank's later responses to the other port.
@@ -358,9 +381,7 @@ that runs east along the spine, with one stage at each column of banks. The chai
 critical. It grants a whole message at a time, once both beats of a two-beat message are stored in
 its input queue, and keeps each bank's order. Every bank's egress output first lands in a
 register on the spine, one cycle ahead of its input queue, and a landed beat has its place in the
-queue reserved by the bank's credit. Their responses do not land, since a bank's response credit returns only after
-its message has left the top's queue, and a landing register in that loop lowered the workload's
-return bandwidth from 64.0 to 60.2 GB/s in the bench. The grant is registered, so a granted message leaves
+queue reserved by the bank's credit. The grant is registered, so a granted message leaves
 its input queue for the chain register one cycle later, with its beats in consecutive cycles. An
 input whose message is leaving takes no part in that cycle's grant. At its east end the egress
 arbiter takes whole messages from the chain and from the allocator into one queue to the link, and
@@ -444,7 +465,8 @@ those flops in the egress queues, response buffers, tap entries, ingress buffer 
 places. Nothing is padded or cut to meet the estimate. Top run 11 synthesized 128,249 cells. The
 tap output registers (2,608 flops) and the egress landing registers (2,312 flops)
 that its clock tree called for add about 4,900 flops more, and the region tags' enable
-multiplexers about 1,150 cells.
+multiplexers about 1,150 cells. The response landing registers of banks 6 and 7 (538 flops) and
+the third beat in the four queues behind the merge registers (1,072 flops) add about 1,600 more.
 
 Resets
 ------

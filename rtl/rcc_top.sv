@@ -155,9 +155,6 @@ module rcc_top (
   // egress 405 ps short and run 12's bank 3's 461 ps, most of it in those
   // gates. A landed beat takes no place of its own, since the bank's credit
   // already holds one in its queue, and egress is not latency critical.
-  // Responses do not land: a bank gives a response credit back only after its
-  // message has left the top's queue, and a landing register in that loop
-  // lowered the workload's return bandwidth from 64.0 to 60.2 GB/s.
   logic [7:0]         egr_in_valid;
   logic [7:0][287:0]  egr_in_message;
 
@@ -181,6 +178,48 @@ module rcc_top (
 
     always_ff @(posedge egr_clk) begin
       egr_in_message[b] <= egr_message[b];
+    end
+  end
+
+  // RESPONSE LANDING REGISTERS
+  // The responses of banks 6 and 7 cross banks 4 and 5 and land on the spine
+  // before their queues. Run 13's tree left them 225 ps short through a queue's
+  // bypass into the arbiters. As with egress, the bank's credit has reserved
+  // the landed beat's place in its queue. Other banks skip the landing, which
+  // would take bank 3 to the latency limit.
+  localparam logic [7:0] RSP_LANDED = 8'b1100_0000;
+
+  logic [7:0]         rsp_in_valid;
+  logic [7:0][267:0]  rsp_in_message;
+
+  for (genvar b = 0; b < 8; b++) begin : g_rsp_landing
+    if (RSP_LANDED[b]) begin : g_landed
+      logic valid;
+      logic rsp_clk;
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= rsp_valid[b];
+        end
+      end
+
+      rcc_clock_gate u_rsp_gate (
+        .clk         (clk),
+        .enable      (rsp_valid[b]),
+        .test_enable (scan_en),
+        .gated_clk   (rsp_clk)
+      );
+
+      always_ff @(posedge rsp_clk) begin
+        rsp_in_message[b] <= rsp_message[b];
+      end
+
+      assign rsp_in_valid[b] = valid;
+    end else begin : g_direct
+      assign rsp_in_valid[b] = rsp_valid[b];
+      assign rsp_in_message[b] = rsp_message[b];
     end
   end
 
@@ -322,18 +361,24 @@ module rcc_top (
   end
 
   // RESPONSE TREE
+  // With one message of room behind a merge register, a second message to the
+  // same port waited for both credits of the first and the port idled for a
+  // cycle. Three beats let a merge stage send one port a beat every cycle.
+  localparam int MERGE_QUEUE_DEPTH = 3;
+
   logic [1:0]        merge_valid;
   logic [1:0][267:0] merge_data;
   logic [1:0][1:0]   merge_credit;
 
   rcc_top_response_merge #(
-    .INPUTS (3)
+    .INPUTS      (3),
+    .QUEUE_DEPTH (MERGE_QUEUE_DEPTH)
   ) u_merge_157 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .bank_valid        ({rsp_valid[7], rsp_valid[5], rsp_valid[1]}),
-    .bank_data         ({rsp_message[7], rsp_message[5], rsp_message[1]}),
+    .bank_valid        ({rsp_in_valid[7], rsp_in_valid[5], rsp_in_valid[1]}),
+    .bank_data         ({rsp_in_message[7], rsp_in_message[5], rsp_in_message[1]}),
     .bank_credit       ({rsp_credit[7], rsp_credit[5], rsp_credit[1]}),
     .downstream_credit (merge_credit[0]),
     .merge_valid       (merge_valid[0]),
@@ -341,25 +386,28 @@ module rcc_top (
   );
 
   rcc_top_response_merge #(
-    .INPUTS (2)
+    .INPUTS      (2),
+    .QUEUE_DEPTH (MERGE_QUEUE_DEPTH)
   ) u_merge_23 (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .bank_valid        ({rsp_valid[3], rsp_valid[2]}),
-    .bank_data         ({rsp_message[3], rsp_message[2]}),
+    .bank_valid        ({rsp_in_valid[3], rsp_in_valid[2]}),
+    .bank_data         ({rsp_in_message[3], rsp_in_message[2]}),
     .bank_credit       ({rsp_credit[3], rsp_credit[2]}),
     .downstream_credit (merge_credit[1]),
     .merge_valid       (merge_valid[1]),
     .merge_data        (merge_data[1])
   );
 
-  rcc_top_response_buffer u_response_buffer (
+  rcc_top_response_buffer #(
+    .MERGE_QUEUE_DEPTH (MERGE_QUEUE_DEPTH)
+  ) u_response_buffer (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .bank_valid   ({rsp_valid[6], rsp_valid[4], rsp_valid[0]}),
-    .bank_data    ({rsp_message[6], rsp_message[4], rsp_message[0]}),
+    .bank_valid   ({rsp_in_valid[6], rsp_in_valid[4], rsp_in_valid[0]}),
+    .bank_data    ({rsp_in_message[6], rsp_in_message[4], rsp_in_message[0]}),
     .bank_credit  ({rsp_credit[6], rsp_credit[4], rsp_credit[0]}),
     .merge_valid  (merge_valid),
     .merge_data   (merge_data),

@@ -82,67 +82,83 @@ module rcc_top_fabric_port (
   assign bus_payload = input_payload;
 
   // RESPONSE ARBITER
+  // The sources' order after each pointer value comes from a table, so that the
+  // grant is a few gates from the valids and the 268-bit select is one-hot.
+  function automatic logic [7:0][4:0][4:0] order_table();
+    int distance [5];
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        distance[i] = 9;
+      end
+      for (int k = 8; k >= 1; k--) begin
+        distance[SLOT_SOURCE[3 * ((p + k) % 8) +: 3]] = k;
+      end
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          order_table[p][i][j] = distance[j] < distance[i];
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0][4:0][2:0] slot_table();
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 8; k >= 1; k--) begin
+        slot_table[p][SLOT_SOURCE[3 * ((p + k) % 8) +: 3]] = 3'((p + k) % 8);
+      end
+    end
+  endfunction
+
+  localparam logic [7:0][4:0][4:0] AHEAD = order_table();     // [pointer][source]: sources before it
+  localparam logic [7:0][4:0][2:0] NEXT_SLOT = slot_table();  // [pointer][source]: its first slot
+
   logic         output_valid;
   logic [10:0]  output_header;  // {id, write, last, err}
   logic [255:0] output_data;
   logic         output_free;
   logic         holding;
-  logic [2:0]   held_source;
+  logic [4:0]   held;
   logic [2:0]   pointer;
-  logic [7:0]   slot_valid;
-  logic         found;
-  logic [2:0]   found_slot;
-  logic [2:0]   source;
+  logic [2:0]   next_pointer;
+  logic [4:0]   grant;
+  logic [4:0]   select;
   logic         take;
   logic         take_clk;
   logic [267:0] take_data;
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      slot_valid[s] = source_valid[SLOT_SOURCE[3 * s +: 3]];
-    end
-  end
-
-  always_comb begin
-    found = 1'b0;
-    found_slot = pointer;
-    for (int k = 1; k <= 8; k++) begin
-      if (!found && slot_valid[3'(pointer + 3'(k))]) begin
-        found = 1'b1;
-        found_slot = 3'(pointer + 3'(k));
-      end
+    next_pointer = 3'd0;
+    for (int i = 0; i < 5; i++) begin
+      grant[i] = source_valid[i] && ((source_valid & AHEAD[pointer][i]) == 5'b00000);
+      next_pointer = next_pointer | ({3{grant[i]}} & NEXT_SLOT[pointer][i]);
     end
   end
 
   assign output_free = !output_valid || fab_rsp_ready;
-  assign source = holding ? held_source : SLOT_SOURCE[3 * found_slot +: 3];
-  assign take = output_free && (holding ? source_valid[held_source] : found);
+  assign select = holding ? held : grant;
+  assign take = output_free && (holding ? ((source_valid & held) != 5'b00000) : (source_valid != 5'b00000));
+  assign source_take = {5{take}} & select;
 
   always_comb begin
     take_data = '0;
     for (int i = 0; i < 5; i++) begin
-      take_data = take_data | ({268{source == 3'(i)}} & source_data[i]);
+      take_data = take_data | ({268{select[i]}} & source_data[i]);
     end
-  end
-
-  always_comb begin
-    source_take = 5'b00000;
-    source_take[source] = take;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holding <= 1'b0;
-      held_source <= 3'd0;
+      held <= 5'b00000;
       pointer <= 3'd7;
       output_valid <= 1'b0;
     end else begin
       if (take) begin
         holding <= !take_data[257];
-        held_source <= source;
+        held <= select;
       end
       if (take && !holding) begin
-        pointer <= found_slot;
+        pointer <= next_pointer;
       end
       output_valid <= take || (output_valid && !fab_rsp_ready);
     end

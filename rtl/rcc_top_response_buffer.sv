@@ -1,5 +1,7 @@
 // Inputs of the port arbiters: banks 0, 4 and 6 and the two merge registers.
-module rcc_top_response_buffer (
+module rcc_top_response_buffer #(
+  parameter int MERGE_QUEUE_DEPTH = 3    // beats, for each merge and port
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -51,13 +53,13 @@ module rcc_top_response_buffer (
   end
 
   // MERGE QUEUES
-  // Each merge register feeds a queue of one message for each port, so that a
-  // message waiting for a busy port never holds up the other port.
+  // Each merge register feeds a queue for each port, so that a message waiting
+  // for a busy port never holds up the other port.
   for (genvar i = 0; i < 2; i++) begin : g_merge
     for (genvar p = 0; p < 2; p++) begin : g_port
       rcc_top_message_queue #(
         .WIDTH          (268),
-        .DEPTH          (2),
+        .DEPTH          (MERGE_QUEUE_DEPTH),
         .LAST_BIT       (257),
         .MESSAGE_CREDIT (1'b0)
       ) u_queue (

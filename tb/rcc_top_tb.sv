@@ -691,6 +691,28 @@ module rcc_top_tb;
       wait_background();
       wait_idle();
     end
+
+    phase("banks 1, 5 and 7 on fab0 alone: their merge stage sends the port a beat every cycle");
+    begin
+      int trio [$] = '{1, 5, 7};
+      longint start_beats;
+      background++;
+      fork
+        begin
+          stream_banks(0, warm, trio, 300);
+          background--;
+        end
+      join_none
+      cycles(100);
+      start_beats = read_beats[0];
+      cycles(400);
+      $display("[%0d] fab0 alone on banks 1, 5 and 7: %0d read beats in 400 cycles", cycle, read_beats[0] - start_beats);
+      if (read_beats[0] - start_beats < 400)
+        fail($sformatf("fab0 returned %0d read beats in 400 cycles from the merge of banks 1, 5 and 7, not one a cycle",
+                       read_beats[0] - start_beats));
+      wait_background();
+      wait_idle();
+    end
     max_outstanding = '{48, 48};
 
     phase("mixed traffic with line and region misses, partial writes and recalls");
@@ -1325,7 +1347,7 @@ module rcc_top_tb;
     bit [22:0] region = region_at(16'h0C3, 11);
     int latency [2][8];
     int far = 0;
-    int stated [8] = '{10, 11, 12, 12, 10, 11, 10, 11};
+    int stated [8] = '{10, 11, 12, 12, 10, 11, 11, 12};
     for (int bank = 0; bank < 8; bank++)
       void'(queue_read(0, bank_line(region, bank, 2)));
     wait_idle();
@@ -1344,9 +1366,9 @@ module rcc_top_tb;
       $display("bank %0d read hit: %0d cycles at fab0, %0d at fab1", bank, latency[0][bank], latency[1][bank]);
       if (worst > 13)
         fail($sformatf("bank %0d read hit takes %0d cycles, over the specification's 13", bank, worst));
-      if (worst > stated[bank] || (bank inside {0, 4, 6} && worst != stated[bank]))
-        $display("note: bank %0d read hit takes %0d cycles where the interface states %s", bank, worst,
-                 bank inside {0, 4, 6} ? "10" : (bank == 3 ? "12" : "11 or 12"));
+      if (worst != stated[bank])
+        $display("note: bank %0d read hit takes %0d cycles where the interface states %0d", bank, worst,
+                 stated[bank]);
     end
     far = latency[0][3] > latency[1][3] ? latency[0][3] : latency[1][3];
     $display("FIGURE far_hit_cycles %0d", far);
