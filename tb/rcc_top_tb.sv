@@ -713,6 +713,34 @@ module rcc_top_tb;
       wait_background();
       wait_idle();
     end
+
+    phase("both ports read one bank at a time: each tap alternates between the ports");
+    for (int bank = 0; bank < 8; bank++) begin
+      longint start_beats [2];
+      longint port_beats [2];
+      background += 2;
+      fork
+        begin
+          stream_banks(0, warm, '{bank}, 40);
+          background--;
+        end
+        begin
+          stream_banks(1, warm, '{bank}, 40);
+          background--;
+        end
+      join_none
+      cycles(30);
+      start_beats = read_beats;
+      cycles(100);
+      foreach (port_beats[port])
+        port_beats[port] = read_beats[port] - start_beats[port];
+      if (5 * port_beats[0] < 2 * (port_beats[0] + port_beats[1])
+          || 5 * port_beats[1] < 2 * (port_beats[0] + port_beats[1]))
+        fail($sformatf("bank %0d returned %0d read beats to fab0 and %0d to fab1 with both ports waiting at its tap",
+                       bank, port_beats[0], port_beats[1]));
+      wait_background();
+      wait_idle();
+    end
     max_outstanding = '{48, 48};
 
     phase("mixed traffic with line and region misses, partial writes and recalls");
