@@ -779,6 +779,10 @@ and compares against the reference model. Its runs cover:
   ``FIGURE far_hit_cycles`` (at most 13)
 * both ports reading all eight banks at full rate, with an assertion at each port that the two
   beats of a read are adjacent
+* one port reading banks 1, 5 and 7 alone, which must return a beat every cycle through their
+  merge stage
+* both ports reading one bank at a time, where each port must get at least two fifths of the
+  bank's beats while both wait at its tap
 * one bank with ``FILL_ENTRIES`` misses outstanding and more requests queued, under a watchdog
 * line misses with dirty victims whose fills return as early as the link allows
 * recalls of a dirty region while another region misses in the same sets under full load, a
