@@ -356,7 +356,10 @@ The wires from banks 6 and 7 cross banks 4 and 5 to reach the spine. Without the
 they ran through a buffer's bypass into an arbiter in the same cycle, and top run 13's clock tree
 left them 225 ps short. A landed beat takes no place of its own, because the bank's credit has
 already reserved one in its buffer. The landing lengthens the credit loop of banks 6 and 7 by a
-cycle, which two credits cover.
+cycle. A bank's response credit returns to its input register 8 cycles after the request issues
+(9 for banks 6 and 7), so one bank read alone by both ports returns two messages in 8 cycles,
+and banks 6 and 7 two in 9, about 8% less. Spread traffic does not reach that rate at any one
+bank, and the workload still returns 64.0 GB/s.
 
 The queue behind a merge register returns a credit one cycle after each beat leaves it. With room
 for one message only, a second message to the same port waited for both credits of the first, and
@@ -376,8 +379,9 @@ that bank's later responses to the other port.
 Egress chain and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Line READs, WRITEBACKs and COMPLETEs leave each bank on its egress output and join a merge chain
-that runs east along the spine, with one stage at each column of banks. The chain is not latency
+Line READs, WRITEBACKs and COMPLETEs leave each bank on its egress output. Banks 0, 1 and 4 to 7
+join one chain stage in column 1, whose register runs east along the spine to the egress
+arbiter, and banks 2 and 3 go straight into queues of their own at the arbiter. The chain is not latency
 critical. It grants a whole message at a time, once both beats of a two-beat message are stored in
 its input queue, and keeps each bank's order. Every bank's egress output first lands in a
 register on the spine, one cycle ahead of its input queue, and a landed beat has its place in the
@@ -671,7 +675,7 @@ merge stage of banks 1, 5 and 7                     column 1
 merge stage of banks 2 and 3                        west part of column 2
 west relay of the fill bus, allocator commands,     column 1, for banks 0, 1, 4, 5, 6 and 7
 misses and error reports
-egress chain stages                                 one in each column
+egress chain stage of banks 0, 1 and 4 to 7         column 1
 ingress steering, egress arbiter, allocator,        east end, under the notch's south edge
 registers and APB bridge
 =================================================== ============================================

@@ -4,6 +4,13 @@
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 
+# The global router halves M7 over the banks for vias that a crossing never needs, so 4 of the 8
+# tracks a gcell count there. The signals of banks 6 and 7 need about 5 over bank 5 (run 13,
+# third global route: 4,082 gcells at 5 on 4 after its fifth extra iteration), which the
+# detailed router has room for. The global routes are kept with that overflow after ten
+# iterations, and the detailed router's count of violations decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of
 # the final report.
