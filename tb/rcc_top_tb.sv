@@ -2199,14 +2199,47 @@ module rcc_top_tb;
         fail($sformatf("recall with a stuck queue bit wrote back %0d of 8 dirty lines", home.writebacks_of(region)));
     end
 
-    // Each bank's queue has its own decoder and keeps the row of its last correction. With a
-    // stuck bit, 40 descriptors pass every row of the 32 at least once, each is corrected and
-    // counted once, and none is at the row of the correction before it, so none is hard.
+    // Each bank's queue keeps the row of its last correction from the phases before, and the
+    // number of clean descriptors that the recall of every region queues here depends on the
+    // traffic left over, so a stuck run could start on that row by chance. One corrected
+    // descriptor just ahead of the run fixes the row, and the counters are cleared after it
+    // because it can land on the old row itself. In even banks the run follows it at once, so no
+    // correction finds the row of the one before it. In odd banks 31 clean descriptors come
+    // between, so the first of the 40 is found at the row of the last correction and counts as
+    // hard, and the rest do not.
     phase("a stuck recall queue bit in each bank over more descriptors than the queue has rows");
     void'(home.recall_all());
     wait_idle();
     for (int b = 0; b < 8; b++) begin
+      bit [22:0] marked = region_at(16'h7C0 + b, b);
+      bit [22:0] spacer [4];
       bit [31:0] corrected, uncorrectable, hard;
+      int expected_hard = b % 2;
+
+      // one corrected descriptor
+      void'(queue_write(b % 2, bank_line(marked, b, 0), 1'b0, rand256(), 32'hFFFF_FFFF));
+      wait_idle();
+      inject(3, 1, 5 + 3 * b, b);
+      recall_region(marked);
+      reg_expect(REG_INJECT, 32'h0, 32'hC);
+
+      // 31 clean descriptors in odd banks
+      if (expected_hard) begin
+        foreach (spacer[j]) begin
+          spacer[j] = region_at(16'h7C8 + j, 12 + j);
+          for (int k = 0; k < (j == 3 ? 7 : 8); k++)
+            void'(queue_write((j + k) % 2, bank_line(spacer[j], b, k), 1'(k), rand256(), 32'hFFFF_FFFF));
+        end
+        wait_idle();
+        foreach (spacer[j])
+          recall_region(spacer[j]);
+        foreach (spacer[j])
+          if (home.writebacks_of(spacer[j]) != (j == 3 ? 7 : 8))
+            fail($sformatf("bank %0d: spacer region %h wrote back %0d lines", b, spacer[j],
+                           home.writebacks_of(spacer[j])));
+      end
+
+      // stuck run
       for (int k = 0; k < 5; k++)
         for (int i = 0; i < 8; i++)
           void'(queue_write((k + i) % 2, bank_line(queued[k], b, i), 1'(i), rand256(), 32'hFFFF_FFFF));
@@ -2221,9 +2254,9 @@ module rcc_top_tb;
       reg_read(REG_ERR_CE_QUEUE, corrected);
       reg_read(REG_ERR_UE_QUEUE, uncorrectable);
       reg_read(REG_ERR_HARD, hard);
-      if (corrected != 40 || uncorrectable != 0 || hard != 0)
-        fail($sformatf("stuck queue bit in bank %0d: %0d corrected, %0d uncorrectable, %0d hard for 40 descriptors; expected 40, 0, 0",
-                       b, corrected, uncorrectable, hard));
+      if (corrected != 40 || uncorrectable != 0 || hard != expected_hard)
+        fail($sformatf("stuck queue bit in bank %0d: %0d corrected, %0d uncorrectable, %0d hard for 40 descriptors; expected 40, 0, %0d",
+                       b, corrected, uncorrectable, hard, expected_hard));
       foreach (queued[k])
         if (home.writebacks_of(queued[k]) != 8)
           fail($sformatf("stuck queue bit in bank %0d: region %h wrote back %0d of 8 dirty lines", b, queued[k],
