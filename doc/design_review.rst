@@ -253,3 +253,65 @@ so the same register was given to every bank afterwards, and the bench was run a
      - medium
      - The sentence now says the credit's round trip stays at three cycles and gives the rate.
      - bench run ``test=workload`` (64 GB/s)
+
+Fourth review
+-------------
+
+After top run 13's clock tree, two changes went into the top. The egress arbiter and the egress
+stage grant from registers only (header copies of every queued beat, a registered grant, a
+five-place chain queue), and the responses of banks 6 and 7 land in a register on the spine,
+with three beats of room behind each merge register and one-hot arbiter grants. A reviewer who
+had no part in them read the requirements, the plan, the specification and both changes, worked
+the credit loops, writeback adjacency, header copies, queue head loads, region messages,
+arbitration weights, latency per bank and core reset cycle by cycle, and ran the bench twice,
+once with probes. No functional fault was found. The faults below are in the bench and in
+statements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Bench run ``test=recall`` failed: 1 hard error among 40 corrected descriptors in bank 2.
+       The bank keeps the row of its last correction across the bench's phases, and with the new
+       timing exactly 31 clean descriptors passed between the last correction of the phase
+       before (row 10) and the first stuck one of this phase, which came back to row 10. The
+       RTL counts it as the specification says.
+     - medium
+     - Each bank's run now starts right after a one-shot correction of its own, so its last
+       correction row is known. Even banks expect no hard error, and odd banks put 31 clean
+       descriptors first and expect exactly one. The check fails with the hard flag tied to 0
+       or raised on every correction.
+     - bench run ``test=recall``
+   * - 2
+     - The specification said that two credits cover the landing's extra cycle. With one bank
+       read alone by both ports, banks 0 to 5 returned 48 or 49 beats in 100 cycles and banks 6
+       and 7 returned 45.
+     - medium
+     - The specification, section Response tree, gives the rate: two messages in 9 cycles for
+       banks 6 and 7 against 8 for the others.
+     - the bench's one-bank phase (figures printed, not checked)
+   * - 3
+     - The egress section and the floorplan table still spoke of one chain stage in each
+       column. There is one stage, for banks 0, 1 and 4 to 7, and banks 2 and 3 join at the
+       arbiter.
+     - low
+     - Both are corrected.
+     - none
+   * - 4
+     - The README still gave the response crossings as unexplained and the bench as twelve
+       runs that all pass.
+     - low
+     - The README is updated with this change's figures.
+     - none
+   * - 5
+     - The latency run fails only above 13 cycles. A bank off its stated figure (10, 11 or 12)
+       prints a note but does not fail.
+     - low
+     - Not changed. All eight banks match their stated figures today. Listed in the README.
+     - bench run ``test=latency`` (notes)
