@@ -630,6 +630,100 @@ foreach name $unrouted {
   }
 }
 
+proc move_fault_cells { block drc_report } {
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set stream [open $drc_report]
+  set text [read $stream]
+  close $stream
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+  set cells {}
+  set windows {}
+  foreach { match sources x0 y0 x1 y1 } [regexp -all -inline $pattern $text] {
+    set near [list [expr { ($x0 - 1.0) * $dbu }] [expr { ($y0 - 1.0) * $dbu }] \
+      [expr { ($x1 + 1.0) * $dbu }] [expr { ($y1 + 1.0) * $dbu }]]
+    lappend windows [list [expr { ($x0 - 3.0) * $dbu }] [expr { ($y0 - 3.0) * $dbu }] \
+      [expr { ($x1 + 3.0) * $dbu }] [expr { ($y1 + 3.0) * $dbu }]]
+    foreach { word name } [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"
+             && [inside [$inst getBBox] $near] } {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+  }
+  if { ![dict size $cells] } {
+    utl::warn FLW 792 "ECO: no cell found beside the faults left"
+    return
+  }
+
+  # Only the cells around the faults may move.
+  set free {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    set around 0
+    foreach window $windows {
+      if { [inside [$inst getBBox] $window] } {
+        set around 1
+      }
+    }
+    if { $around } {
+      dict set free [$inst getName] [list $inst [$inst getLocation]]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  dict for { name inst } $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + 2 * $site }] $y
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set moved 0
+  set nets {}
+  dict for { name entry } $free {
+    lassign $entry inst location
+    if { [$inst getLocation] eq $location } {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 791 "ECO: [dict size $cells] cells beside the faults left, $moved cells moved,\
+    [dict size $nets] nets routed again"
+}
+
+# Whether a box touches a window given as {left bottom right top}.
+proc inside { box window } {
+  lassign $window left bottom right top
+  return [expr { [$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom
+                 && [$box yMin] <= $top }]
+}
+
 proc route { args } {
   global unrouted unrouted_file summary_file
   utl::teeStringBegin
@@ -674,8 +768,17 @@ route {*}$route_args
 
 # Bank run 15's ECO route kept one spacing fault between a signal and VSS on
 # M3 through 60 iterations. The signal nets of any fault left lose their wires
-# and are routed again, at most twice.
+# and are routed again once. A fault that outlasts that (bank run 16: the same
+# fault, beside a VSS via stack, through two such rounds) is taken to sit at a
+# pin's access: the cells with a pin on its signal nets within a micron of it
+# move two sites along their row, with every other cell held in place, and
+# their nets are routed again.
 for { set round 1 } { $round <= 2 && [count_drc $drc_report] > 0 } { incr round } {
+  if { $round == 2 } {
+    move_fault_cells $block $drc_report
+    route {*}$route_args
+    continue
+  }
   set stream [open $drc_report]
   set names [regexp -all -inline -line {net:(\S+)} [read $stream]]
   close $stream
