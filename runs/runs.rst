@@ -14,7 +14,8 @@ of ``177192a`` with the ECO stage. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
-output registers and egress landing registers). ``rcc_top_placed.png`` is run 13's.
+output registers and egress landing registers). Run 14 is the egress and
+response rework of ``abeed9f``. ``rcc_top_placed.png`` is run 14's.
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
@@ -77,5 +78,13 @@ rcc_top 12  placed             -50.2     -12.0  +1.9   n/a       139,643  n/a  2
             tree, before       -461.0    n/a    -112.1
             repair, stopped
 rcc_top 13  placed             -1.8      -1.9   -8.1   n/a       147,313  n/a  294,643    rcc_top_place_13.rst
+                                         ps
+            tree, before       -225.5    n/a    n/a                                       rcc_top_cts_13.rst
+            repair
+            tree stage         -75.0     -33.5  -67.0            169,221
+                                         ns
+            global route       n/a       n/a    n/a    18,404                             rcc_top_grt_13.rst
+            stopped                                    gcells
+rcc_top 14  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_14.rst
                                          ps
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
