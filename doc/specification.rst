@@ -481,7 +481,8 @@ places. Nothing is padded or cut to meet the estimate. Top run 11 synthesized 12
 tap output registers (2,608 flops) and the egress landing registers (2,312 flops)
 that its clock tree called for add about 4,900 flops more, and the region tags' enable
 multiplexers about 1,150 cells. The response landing registers of banks 6 and 7 (538 flops) and
-the third beat in the four queues behind the merge registers (1,072 flops) add about 1,600 more.
+the third beat in the four queues behind the merge registers (1,072 flops) add about 1,600 more. With those and the egress rework's fifth chain place and header copies, top run 14
+synthesized 139,568 cells with 45,645 flops.
 
 Resets
 ------
