@@ -87,4 +87,7 @@ rcc_top 13  placed             -1.8      -1.9   -8.1   n/a       147,313  n/a  2
             stopped                                    gcells
 rcc_top 14  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_14.rst
                                          ps
+            tree, before       -205.9    n/a    n/a                                       rcc_top_cts_14.rst
+            repair
+            tree stage         +0.5      0      -10.7            167,573
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
