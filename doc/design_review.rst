@@ -214,9 +214,9 @@ Third review
 After the first clock tree of the top (run 11), requests now pass a tap output register before
 the bank's pins, every bank's egress output lands in a register on the spine, and the
 allocator's region tags hold through a multiplexer rather than clock gates. A far read hit then
-takes 12 cycles instead of 11. The change was reviewed like the plan, by a reviewer who had no
-part in it and read the requirements, the plan, the specification and the change. The reviewer
-worked credit loops, core reset in mid-traffic, ordering, latency, throughput and the new clock
+takes 12 cycles instead of 11. The change was reviewed like the plan, apart from its writing, from
+the requirements, the plan, the specification and the change only. The review worked credit
+loops, core reset in mid-traffic, ordering, latency, throughput and the new clock
 gates cycle by cycle, ran the bench once, and found no functional fault. The faults below were
 in figures and statements that the change had left stale or wrong. The reviewed change landed
 the egress of banks 6 and 7 only. Run 12's tree then showed bank 3's egress failing the same way,
@@ -260,9 +260,9 @@ Fourth review
 After top run 13's clock tree, two changes went into the top. The egress arbiter and the egress
 stage grant from registers only (header copies of every queued beat, a registered grant, a
 five-place chain queue), and the responses of banks 6 and 7 land in a register on the spine,
-with three beats of room behind each merge register and one-hot arbiter grants. A reviewer who
-had no part in them read the requirements, the plan, the specification and both changes, worked
-the credit loops, writeback adjacency, header copies, queue head loads, region messages,
+with three beats of room behind each merge register and one-hot arbiter grants. They were reviewed
+apart from their writing, from the requirements, the plan, the specification and both changes.
+The review worked the credit loops, writeback adjacency, header copies, queue head loads, region messages,
 arbitration weights, latency per bank and core reset cycle by cycle, and ran the bench twice,
 once with probes. No functional fault was found. The faults below are in the bench and in
 statements.

@@ -36,3 +36,13 @@ adjustment takes another quarter, which leaves 3 of the 8 tracks that the M7 pit
 the M7 straps, the detailed router has about 2,200 tracks across a bank against about 1,100
 crossings. M7 now keeps its full capacity in the global router (``178690f``), and the stage was
 started again.
+
+The third global route (``76129d6``: ten overflow-removal iterations with
+``-allow_congestion``, same views) finished its iterations with a total overflow of 4,212 on
+3,573 gcells, 3,258 of the overflow on M6. Its congestion report shows horizontal jogs on layers
+with no capacity over bank 4 (x from 120 to 158 um) and over bank 6, going to repeaters that
+placement and repair put in the vertical channel between banks 4 and 5 on the long nets of
+banks 6 and 7. The stage was stopped in its repair after routing, because run 14's RTL and
+placement superseded run 13; no database of this stage is kept. Repeaters on those nets belong
+on the spine or in the horizontal channel, where the nets run, and not beside the banks that
+they cross; that is the next change to the top's placement.

@@ -767,31 +767,63 @@ set route_args [concat [list -output_drc $drc_report] $route_args]
 route {*}$route_args
 
 # Bank run 15's ECO route kept one spacing fault between a signal and VSS on
-# M3 through 60 iterations. The signal nets of any fault left lose their wires
-# and are routed again once. A fault that outlasts that (bank run 16: the same
-# fault, beside a VSS via stack, through two such rounds) is taken to sit at a
-# pin's access: the cells with a pin on its signal nets within a micron of it
-# move two sites along their row, with every other cell held in place, and
-# their nets are routed again.
-for { set round 1 } { $round <= 2 && [count_drc $drc_report] > 0 } { incr round } {
-  if { $round == 2 } {
+# M3 through 60 iterations. Bank run 16 kept the same fault, beside a VSS via
+# stack, through two rounds that routed its signal net again, and bank run 17
+# kept it after the cells on that net beside it had moved two sites. The
+# router keeps choosing the track beside the stack. So a fault between a signal
+# and a power net first gets a routing obstruction on its layer over its box,
+# widened by 20 nm, and its signal nets are routed again; the obstructions are
+# removed before the database is written, which leaves the wires further from
+# the power shape. Faults left after that get the two older rounds: their
+# signal nets routed again, then the cells beside them moved.
+set obstructions {}
+for { set round 1 } { $round <= 3 && [count_drc $drc_report] > 0 } { incr round } {
+  if { $round == 3 } {
     move_fault_cells $block $drc_report
     route {*}$route_args
     continue
   }
   set stream [open $drc_report]
-  set names [regexp -all -inline -line {net:(\S+)} [read $stream]]
+  set text [read $stream]
   close $stream
+  set tech [[$block getDataBase] getTech]
+  set dbu [$block getDbUnitsPerMicron]
   set nets {}
-  foreach { match name } $names {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni { POWER GROUND } } {
-      lappend nets $net
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)}
+  foreach { match sources x0 y0 x1 y1 layer_name } [regexp -all -inline $pattern $text] {
+    set signals {}
+    set power 0
+    foreach { word name } [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        continue
+      }
+      if { [$net isSpecial] || [$net getSigType] in { POWER GROUND } } {
+        set power 1
+      } else {
+        lappend signals $net
+      }
     }
+    if { $round == 1 && !($power && [llength $signals]) } {
+      continue
+    }
+    if { $round == 1 } {
+      set layer [$tech findLayer $layer_name]
+      if { $layer eq "NULL" } {
+        error "ECO: layer $layer_name of a routing fault not found"
+      }
+      set key [list $layer_name $x0 $y0 $x1 $y1]
+      if { ![dict exists $obstructions $key] } {
+        dict set obstructions $key [odb::dbObstruction_create $block $layer \
+          [expr { round(($x0 - 0.02) * $dbu) }] [expr { round(($y0 - 0.02) * $dbu) }] \
+          [expr { round(($x1 + 0.02) * $dbu) }] [expr { round(($y1 + 0.02) * $dbu) }]]
+      }
+    }
+    lappend nets {*}$signals
   }
   set nets [lsort -unique $nets]
   if { $nets eq "" } {
-    break
+    continue
   }
   foreach net $nets {
     set wire [$net getWire]
@@ -799,8 +831,16 @@ for { set round 1 } { $round <= 2 && [count_drc $drc_report] > 0 } { incr round 
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 790 "ECO: round $round: [llength $nets] nets with routing faults routed again"
+  if { $round == 1 } {
+    utl::info FLW 793 "ECO: [dict size $obstructions] routing obstructions over faults against\
+      power, [llength $nets] nets routed again"
+  } else {
+    utl::info FLW 790 "ECO: round $round: [llength $nets] nets with routing faults routed again"
+  }
   route {*}$route_args
+}
+dict for { key obstruction } $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 
 if {

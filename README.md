@@ -10,24 +10,26 @@ an APB4 register file.
 
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
-The design is **not signed off**. Both levels are built at full size. The bank (run 14, which
-rebuilt run 13 from an empty build folder with the same figures) is routed to GDS with its
-hand-off views, and its sign-off run ends OPEN: 26 checks pass and setup misses by 55.1 ps at SS,
-mostly at input ports. Bank run 15, the current bank RTL with the post-route ECO stage, is routed
-with no fault, but the ECO's second routing kept one spacing fault, so it has no views or
-sign-off yet (`runs/rcc_bank_eco_15.rst`). The top is placed (run 13, RTL of `933ed50`, -1.8 ps
-on 2 endpoints) and has been through the clock tree on bank run 14's views; there, 1,823
-endpoints failed setup before repair, down to -225.5 ps, most of them the responses of banks 6
-and 7 into the port arbiters and the merge stage. The top is not routed. RTL freeze is not
-declared.
+The design is **not signed off**. Both levels are built at full size. The bank (run 14) is
+routed to GDS with its hand-off views, and its sign-off run ends OPEN: 26 checks pass and setup
+misses by 55.1 ps at SS, mostly at input ports. The current bank RTL (runs 15 and 16) routes with
+no fault, but the post-route ECO stage's routing kept one M3 spacing fault beside a VSS via stack,
+so no bank on this RTL has views or a sign-off run yet; the stage now moves the cells beside such
+a fault (`014a2aa`), and bank run 17 rebuilds the bank with it. The top's RTL changed after run
+13's clock tree (egress arbiter and stage granting from registers, responses of banks 6 and 7
+landing on the spine). Top run 14 places it at -1.6 ps on one endpoint, and its clock tree, a
+trial on bank run 14's views, met setup and left 59 hold misses at FF. Run 13's global route
+showed that the router closed M7 over every bank; with that fixed its overflow fell from 18,404
+gcells to 3,573. The top is not routed. RTL freeze is not declared. Figures are from commit
+`2eb621c` and the runs named beside them.
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles (11 before the tap output register) | bench run `test=latency` at `933ed50` |
-| Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `933ed50` |
-| Recall drain of a fully dirty region | about 128 egress beats | 215 cycles at seed 1, with other traffic running (209 before the egress landing registers) | bench run `test=recall` at `933ed50` |
+| Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles (11 before the tap output register) | bench run `test=latency` at `abeed9f` |
+| Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
+| Recall drain of a fully dirty region | about 128 egress beats | 210 cycles at seed 1, with other traffic running (215 at `933ed50`) | bench run `test=recall` at `abeed9f` |
 | Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -55.1 ps, 61 endpoints: 50 from the `fill_*` and `req_*` inputs through hold buffers, 11 into `last_place` at -12 ps or better (sign-off, extracted) | bank runs 13 and 14, `runs/rcc_bank_signoff_14.rst` |
 | Bank hold at FF | slack at least 0 | +1.9 ps (sign-off, extracted) | bank runs 13 and 14 |
 | Bank slew and clock slew | 320 ps, 60 ps at clock pins | met (electrical and clocks pass) | bank run 14 |
@@ -36,17 +38,18 @@ declared.
 | Bank power, workload activity | none set | 56.6 mW over the workload's traffic (0 to 9,632 ns) | bank run 14 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank run 14 |
 | Partition utilization | 54% | 53.5% placed, 55.9% after the tree | bank runs 13 and 14 |
-| SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 17.4% placed | bank run 14, top run 13 |
-| Top placed at SS | slack at least 0 | -1.8 ps, 2 endpoints (estimated wires; run 11: -46.0 ps, 1,118) | top run 13, `runs/rcc_top_place_13.rst` |
-| Top after the clock tree, before repair | slack at least 0 | -225.5 ps, 1,823 endpoints, 902 of them responses of banks 6 and 7 (run 11: -405.2 ps, 6,749); bank run 14's views | top run 13, `runs/rcc_top_cts_13.rst` |
-| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -75.0 ps on 1,238 endpoints, hold at FF -67.0 ps on 2,024 after 1,005 hold buffers (placement parasitics); bank run 14's views | top run 13, `runs/rcc_top_cts_13.rst` |
+| SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 18.5% placed, 16.6% after the tree | bank run 14, top run 14 |
+| Top placed at SS | slack at least 0 | -1.6 ps, 1 endpoint (estimated wires; run 13: -1.8 ps, 2) | top run 14, `runs/rcc_top_place_14.rst` |
+| Top after the clock tree, before repair | slack at least 0 | -205.9 ps, 1,801 endpoints, clock gate enables at worst (run 13: -225.5 ps, 1,823, most of them responses of banks 6 and 7); bank run 14's views | top run 14, `runs/rcc_top_cts_14.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup +0.5 ps, hold at FF -10.7 ps on 59 endpoints after 2,865 hold buffers (placement parasitics; run 13: -75.0 ps and -67.0 ps); bank run 14's views | top run 14, `runs/rcc_top_cts_14.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -13.0 to +15.0 ps at SS, -16.7 to +11.6 ps at FF, estimated from the bank views' clock tree paths | top run 11, tree stage, `runs/rcc_top_cts_11.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the twelve runs 99.9% and 99.5% at `933ed50` | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `933ed50` | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `abeed9f` | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
-| Top size | 16,000 cells planned | 139,356 cells synthesized, 43,279 flops (run 11: 128,249; the crossing registers add 4,920 flops) | top runs 11 and 13 |
+| Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
+| Top global routing | no overflow | run 13: 3,573 gcells in overflow after ten iterations (18,404 before M7 was opened over the banks), most of them jogs across banks 4 and 6 to repeaters in the channel between banks 4 and 5 | top run 13, `runs/rcc_top_grt_13.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -55,7 +58,7 @@ Closed:
 
 - The specification, interface, design review record and both Murphi models (`make model`:
   region messages 1.2 M states in 108 s, bank pipeline 6.3 M states in 222 s, no error).
-- Full-size RTL of both levels. All twelve bench runs pass, and the bench builds in about three
+- Full-size RTL of both levels. All sixteen bench runs pass, and the bench builds in about three
   minutes.
 - The bank through synthesis, floorplan, scan stitching, placement, clock tree with a clock
   buffer at each SRAM, global and detailed routing (no violation), GDS and hand-off views
@@ -100,6 +103,21 @@ Closed:
 - The top's chains keep the flops of one clock gate together (`7e96f9c`). On run 12's tree 8,600
   endpoints failed hold and 832 of them were scan inputs, against 40,547, mostly scan inputs, in
   run 11; `make scan-top` passed through all 36 chains of run 12's placement.
+- Egress and response rework at the top (`237a954`, `a7738d2`): the egress arbiter and stage
+  grant from registers only, and the responses of banks 6 and 7 land on the spine with three
+  beats of room behind each merge register. The loss of return bandwidth that a landing register
+  caused earlier (60.2 GB/s) came from the one-message queue behind each merge register, not from
+  the credit loop. At `abeed9f` the bench passes 16 of 16 (64.0 GB/s, far hit 12, recall drain
+  210), coverage is 99.9% of lines and 99.5% of branches, and the mutant draws catch 29 of 30 and
+  19 of 20. The change had its own design review (design review, Fourth review: no functional
+  fault). Top run 14's clock tree met setup (+0.5 ps) and left hold at -10.7 ps on 59 endpoints
+  (`runs/rcc_top_cts_14.rst`).
+- Global routing over the partitions (`3b8bef2`, `178690f`, `76129d6`): the router blocked M7
+  over every bank because the bank obstructs M6; it now gets M8 with no capacity, and M7 keeps its
+  full capacity (`runs/rcc_top_grt_13.rst`).
+- Port registers against the mean clock arrival: after the tree, a clock gate whose port
+  registers arrive early gets delay buffers at its clock pin (`flow/top/port_clocks.tcl`). In run
+  14 every group stood within -17.3 to +27.0 ps of the mean (sign-off allows 50).
 
 Open:
 
@@ -113,23 +131,20 @@ Open:
   FF (electrical, clocks, routing and DRC pass; `runs/rcc_bank_eco_14.rst`). Bank run 15 ran the
   stage from `make` on the current bank RTL (routed before it with no fault, -59.2 ps at SS
   extracted): its repair reached +20.0 ps on its own estimate, but its routing kept one M3
-  spacing fault to VSS through 42 iterations and was stopped (`runs/rcc_bank_eco_15.rst`). The
-  stage now stops the router after 30 iterations and routes the nets of any fault left again
-  (`9b2cbfd`, not yet run to the end), so the row stays in `signoff/pending`.
-- The top is not routed. Run 13's clock tree (a trial on bank run 14's views, 74 minutes,
-  `runs/rcc_top_cts_13.rst`) left setup at -75.0 ps on 1,238 endpoints and hold at FF at
-  -67.0 ps on 2,024 after 1,005 hold buffers. The setup misses are the responses of banks 6 and
-  7 into the port arbiters and the merge stage: the bypass and the arbitration take 625 ps after
-  191 ps of wire. A landing register there lowered the bench's return bandwidth to 60.2 GB/s,
-  because a bank holds two response credits and gets one back only when its message has left the
-  top's queue. A bench trial that gave each bank three response credits and the top's response
-  queues room for three messages, with the responses of banks 6 and 7 landing, did worse
-  (55.95 GB/s, response gaps 249 and 254 in 2,000 cycles), so the credit loop is not the whole
-  cause, and we have not found the rest. The trial was not committed.
-  The hold misses left are the fabric request inputs, whose minimum budget of 0 counts from the
-  top's mean arrival, the bank egress outputs into the landing registers, and register pairs in
-  the egress stage. Global routing of run 13 on the same views was started at the end of this
-  session and is not recorded.
+  spacing fault to VSS through 42 iterations and was stopped (`runs/rcc_bank_eco_15.rst`). With
+  the router stopped after 30 iterations and the nets of a remaining fault routed again
+  (`9b2cbfd`), bank run 16 kept the same fault (u_tracker's `_3573_` against VSS at 43.005,
+  7.003 um) through two reroutes. The stage now moves the cells with a pin on such a fault's nets
+  two sites along their row and routes their nets again (`014a2aa`); on run 16's repaired
+  database that moved 6 cells and freed 23 nets. Its run to the end is bank run 17, so the row
+  stays in `signoff/pending`.
+- The top is not routed. Run 14's global routing was started on bank run 14's kept views and
+  had not finished at this commit. Run 13's third global route (same settings) left 3,573 gcells
+  in overflow, most of them horizontal jogs across banks 4 and 6 to repeaters that placement put
+  in the channel between banks 4 and 5; detailed routing has to show whether those can route.
+  The tree of run 14 left 59 hold misses at FF (bank 2's queue head in the egress arbiter, scan
+  inputs), which the global routing stage repairs again. Both levels must then be built on the
+  current bank's views.
 - The fill race's release offsets in the bench were not swept again after the tap output
   register changed the request timing. The top's draw still catches 29 of 30 (its survivor in
   `rcc_bank_ingress` is bank 0's, where the race does not run).
@@ -159,15 +174,17 @@ Open:
   that shift paths get hold repair; they carry data only in shift cycles, at the shift mode's
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
-- `make signoff` has not run as one command. RTL freeze has not been declared: the response
-  credit change above is still to come, and neither level has been built to the end with the RTL
-  of `933ed50`.
+- The latency of each bank is printed by the bench as a note only; no bench run fails when a
+  nearer bank's read hit takes longer than its budget (design review, Fourth review, item 5).
+  Only the farthest bank's 12 cycles are checked against the limit.
+- `make signoff` has not run as one command. RTL freeze has not been declared: neither level has
+  been built to the end with the RTL of `abeed9f`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | The project's test command: the locked limits, the design description, the twelve testbench runs, coverage and the mutant check, judged by `signoff` |
+| `make test` | The project's test command: the locked limits, the design description, the sixteen testbench runs, coverage and the mutant check, judged by `signoff` |
 | `make ci` | What CI runs (`.ci/run`): `make test`, the reference model's tests, the reset check, the bank through placement, the floorplan and scan check, `signoff run --early` on both levels, and scan shift through the placed bank's chains |
 | `make model` | Both Murphi models with rumur (outside CI, about seven minutes) |
 | `make bank-place`, `make top-place` | Each level through placement; a stage reruns only when the content of its inputs changed |
