@@ -10,12 +10,14 @@ detailed routing ended with no violation after 110 minutes, and its sign-off fig
 limits in the SDC, through the clock tree only. Run 13 adds a clock buffer at each SRAM, kept
 scan-out buffers and denser M5 straps over the recall queue, and is routed and signed off. Run
 14 is run 13 rebuilt from an empty build folder, with the same figures. Run 15 is the bank RTL
-of ``177192a`` with the ECO stage. The top's rows are
+of ``177192a`` with the ECO stage; run 16 reroutes the nets of a fault left, and run 17, from an
+empty build folder, adds the cell move and repeats run 15 up to the ECO. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
 output registers and egress landing registers). Run 14 is the egress and
-response rework of ``abeed9f``. ``rcc_top_placed.png`` is run 14's.
+response rework of ``abeed9f``, and run 15 rebuilt it from an empty build folder with the same
+figures. ``rcc_top_placed.png`` is run 14's.
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
@@ -56,6 +58,14 @@ rcc_bank 15 placed             +20.9     0      -0.2   n/a       35,349   n/a  2
             routed, before     -59.2                                      0
             the ECO
             ECO route stopped                                             1
+rcc_bank 16 ECO, two reroutes                                             1               rcc_bank_eco_17.rst
+            of the fault
+rcc_bank 17 placed             +20.9     0      -0.2   n/a       35,349   n/a  23,254     rcc_bank_eco_17.rst
+            tree               -4.9      -7.4   -6.2
+                                         ps
+            routed, before     -59.2                                      0
+            the ECO
+            ECO, cell move                                                1
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a  281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a  281,381    rcc_top_place_6.rst
@@ -90,4 +100,6 @@ rcc_top 14  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  2
             tree, before       -205.9    n/a    n/a                                       rcc_top_cts_14.rst
             repair
             tree stage         +0.5      0      -10.7            167,573
+rcc_top 15  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_14.rst
+                                         ps
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================

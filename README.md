@@ -14,14 +14,17 @@ The design is **not signed off**. Both levels are built at full size. The bank (
 routed to GDS with its hand-off views, and its sign-off run ends OPEN: 26 checks pass and setup
 misses by 55.1 ps at SS, mostly at input ports. The current bank RTL (runs 15 and 16) routes with
 no fault, but the post-route ECO stage's routing kept one M3 spacing fault beside a VSS via stack,
-so no bank on this RTL has views or a sign-off run yet; the stage now moves the cells beside such
-a fault (`014a2aa`), and bank run 17 rebuilds the bank with it. The top's RTL changed after run
+so no bank on this RTL has views or a sign-off run yet. Bank run 17, from an empty build folder,
+repeated run 15 up to the ECO and kept the fault after the stage moved the cells beside it; the
+stage now puts a routing obstruction over such a fault while its net is routed again
+(`b6c4da7`), which has not yet run to the end. The top's RTL changed after run
 13's clock tree (egress arbiter and stage granting from registers, responses of banks 6 and 7
-landing on the spine). Top run 14 places it at -1.6 ps on one endpoint, and its clock tree, a
+landing on the spine). Top run 14 places it at -1.6 ps on one endpoint (run 15 rebuilt that placement from an empty
+build folder with the same figures), and its clock tree, a
 trial on bank run 14's views, met setup and left 59 hold misses at FF. Run 13's global route
 showed that the router closed M7 over every bank; with that fixed its overflow fell from 18,404
 gcells to 3,573. The top is not routed. RTL freeze is not declared. Figures are from commit
-`2eb621c` and the runs named beside them.
+`b6c4da7` and the runs named beside them.
 
 ## Targets and results
 
@@ -136,10 +139,16 @@ Open:
   (`9b2cbfd`), bank run 16 kept the same fault (u_tracker's `_3573_` against VSS at 43.005,
   7.003 um) through two reroutes. The stage now moves the cells with a pin on such a fault's nets
   two sites along their row and routes their nets again (`014a2aa`); on run 16's repaired
-  database that moved 6 cells and freed 23 nets. Its run to the end is bank run 17, so the row
-  stays in `signoff/pending`.
+  database that moved 6 cells and freed 23 nets. Bank run 17 ran that stage from `make` and kept
+  the fault (`runs/rcc_bank_eco_17.rst`). The stage now first puts a routing obstruction on the
+  fault's layer over its box while the fault's signal nets are routed again, and removes it
+  before writing the database (`b6c4da7`); that version has not run to the end, so the row stays
+  in `signoff/pending`.
 - The top is not routed. Run 14's global routing was started on bank run 14's kept views and
-  had not finished at this commit. Run 13's third global route (same settings) left 3,573 gcells
+  did not finish; those views are no longer on the machine, so the top's tree must run again on
+  the current bank's views. A global-route probe on run 15's placement, before the tree and with
+  two overflow iterations only, left a total overflow of 19,892 (M3 8,746, M5 4,098, M6 4,135);
+  it was not read further. Run 13's third global route (same settings) left 3,573 gcells
   in overflow, most of them horizontal jogs across banks 4 and 6 to repeaters that placement put
   in the channel between banks 4 and 5; detailed routing has to show whether those can route.
   The tree of run 14 left 59 hold misses at FF (bank 2's queue head in the egress arbiter, scan
