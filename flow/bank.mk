@@ -39,6 +39,8 @@ BANK_CTS_INPUTS       = $(BANK_SETUP_INPUTS) $(BANK_FLOW)/cts.mk $(BANK_FLOW)/pr
                         $(BANK_FLOW)/post_cts.tcl $(BANK_COMMON)/clock.tcl $(BANK_COMMON)/report.tcl
 BANK_ROUTE_INPUTS     = $(BANK_SETUP_INPUTS)
 BANK_ECO_INPUTS       = $(BANK_SETUP_INPUTS) $(BANK_FLOW)/eco.mk $(BANK_FLOW)/eco.tcl
+BANK_FIX_INPUTS       = $(BANK_ECO_INPUTS) $(BANK_FLOW)/eco_fix.mk $(BANK_FLOW)/eco_ports.tcl \
+                        $(BANK_COMMON)/port_buffers.tcl
 BANK_FINAL_INPUTS     = $(BANK_SETUP_INPUTS)
 BANK_VIEW_INPUTS      = $(BANK_SETUP_INPUTS)
 
@@ -55,7 +57,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-views bank-check \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-fix bank-final bank-views bank-check \
         bank-image bank-early bank-clean
 
 bank-synth:
@@ -110,9 +112,22 @@ bank-eco: bank-route
 	  cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK_RESULTS)/5_route.sdc && \
 	  cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_WORK)/eco.odb)
 
+# The ECO's fix round: a second repair on the first round's extracted wires, and a route of
+# only the nets that it changed (eco_fix.mk).
+bank-fix: bank-eco
+	$(call bank_stage,fix,eco,$(BANK_FIX_INPUTS),$(BANK_WORK)/fix.odb, \
+	  rm -f $(BANK_RESULTS)/5_5_fix.odb $(BANK_RESULTS)/5_5_fix.sdc && \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_FLOW)/eco_fix.mk \
+	    WORK_HOME=$(BANK_WORK) BANK_BUILD=$(BANK_WORK) $(BANK_SETTINGS) \
+	    DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(BANK_FLOW)/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_5_fix && \
+	  cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_RESULTS)/5_route.odb && \
+	  cp $(BANK_RESULTS)/5_5_fix.sdc $(BANK_RESULTS)/5_route.sdc && \
+	  cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_WORK)/fix.odb)
+
 # Density fill, the final database with its extracted parasitics, and the GDS.
-bank-final: bank-eco
-	$(call bank_stage,final,eco,$(BANK_FINAL_INPUTS),$(BANK_WORK)/final.odb $(BANK_WORK)/final.gds, \
+bank-final: bank-fix
+	$(call bank_stage,final,fix,$(BANK_FINAL_INPUTS),$(BANK_WORK)/final.odb $(BANK_WORK)/final.gds, \
 	  $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb && \

@@ -6,6 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export ECO_SOURCE     = 5_3_fillcell
 export ECO_SOURCE_SDC = 5_1_grt
 export ECO_RESULT     = 5_4_eco
+export ECO_REROUTE    = all
 
 # MARGINS (ps)
 # On bank run 14 the worst setup fell by about 10 ps from the repair to

@@ -22,7 +22,8 @@ proc extract { spef } {
 
 # Every driver must carry extracted parasitics, except outputs without loads
 # (dummy clock loads and unread SRAM bits), which have no wire to extract.
-# Only the nets merged by cuts may be partly annotated, before they are
+# Only the nets that the ECO estimates itself (merged by cuts, or made or
+# split by its edits) may be partly or not annotated, before they are
 # estimated.
 proc annotate { spef { merged {} } } {
   foreach corner $::env(CORNERS) {
@@ -39,6 +40,7 @@ proc annotate { spef { merged {} } } {
   }
   set floating 0
   set missing {}
+  set estimated {}
   set partial_pins {}
   set section ""
   foreach line [split $report "\n"] {
@@ -54,32 +56,49 @@ proc annotate { spef { merged {} } } {
       lappend partial_pins $pin
       continue
     }
-    set sta_pin [get_pins -quiet $pin]
-    if { [llength $sta_pin] != 1 } {
+    set net [driver_net $pin]
+    if { $net eq "" } {
       lappend missing $pin
       continue
     }
-    set net [[sta::sta_to_db_pin $sta_pin] getNet]
     if { $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
       incr floating
+    } elseif { [$net getName] in $merged } {
+      lappend estimated $pin
     } else {
       lappend missing $pin
     }
   }
-  if { $floating + [llength $missing] != $unannotated || [llength $partial_pins] != $partial } {
-    error "ECO: read [expr { $floating + [llength $missing] }] of $unannotated unannotated and\
+  set counted [expr { $floating + [llength $missing] + [llength $estimated] }]
+  if { $counted != $unannotated || [llength $partial_pins] != $partial } {
+    error "ECO: read $counted of $unannotated unannotated and\
       [llength $partial_pins] of $partial partly annotated drivers"
   }
   if { [llength $missing] } {
     error "ECO: no parasitics on [llength $missing] connected drivers: [lrange $missing 0 9]"
   }
   foreach pin $partial_pins {
-    if { [get_full_name [get_nets -of_objects [get_pins $pin]]] ni $merged } {
+    set net [driver_net $pin]
+    if { $net eq "" || [$net getName] ni $merged } {
       error "ECO: partial parasitics on $pin, whose net no cut merged"
     }
   }
   puts "ECO: every connected driver annotated from $spef ($floating outputs without loads,\
-    [llength $partial_pins] merged nets partly)"
+    [llength $partial_pins] estimated nets partly, [llength $estimated] not)"
+}
+
+# The database net of a driver named by the parasitics report: a pin, or an
+# input port. Empty if the name is neither.
+proc driver_net { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 1 } {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set port [get_ports -quiet $name]
+  if { [llength $port] == 1 } {
+    return [[sta::sta_to_db_port $port] getNet]
+  }
+  return ""
 }
 
 proc figures { label } {
@@ -393,14 +412,23 @@ proc save_stage { stage results } {
 # a SPEF extracted in another session. Extraction is therefore done in a
 # session that writes no database, or after the database is written. Without
 # ECO_STAGE the script runs the three stages in turn, or those from
-# ECO_RESUME on.
+# ECO_RESUME on. A round that starts from an earlier ECO's result reads that
+# ECO's extraction (ECO_SPEF) and has no extract stage.
 set unrouted_file ${eco}_unrouted.txt
+if { [env_var_exists_and_non_empty ECO_SPEF] } {
+  set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+} else {
+  set spef ${eco}_before.spef
+}
 if { ![env_var_exists_and_non_empty ECO_STAGE] } {
   set stages {extract repair route}
+  if { [env_var_exists_and_non_empty ECO_SPEF] } {
+    set stages {repair route}
+  }
   if { [env_var_exists_and_non_empty ECO_RESUME] } {
     set first [lsearch -exact $stages $::env(ECO_RESUME)]
     if { $first < 0 } {
-      error "ECO: ECO_RESUME must be extract, repair or route"
+      error "ECO: ECO_RESUME must be one of $stages"
     }
     set stages [lrange $stages $first end]
   } else {
@@ -469,7 +497,7 @@ if { $::env(ECO_STAGE) eq "repair" } {
   step_done "global route"
 
   # PARASITICS BEFORE
-  annotate ${eco}_before.spef
+  annotate $spef
   set before [figures before]
   set cells_before [cell_states]
   set nets_before [net_pins]
@@ -483,6 +511,16 @@ if { $::env(ECO_STAGE) eq "repair" } {
   # estimated from the global routes. With none, the resizer falls back to
   # wire load models (EST-0027).
   est::set_parasitics_src detailed_routing
+
+  # EDITS
+  # A round's own edits (ECO_EDITS, a script sourced here) come first. The
+  # nets that they make or change are listed in estimated, and estimated as
+  # the nets merged by cuts are.
+  set estimated {}
+  if { [env_var_exists_and_non_empty ECO_EDITS] } {
+    source $::env(ECO_EDITS)
+    step_done "edits"
+  }
 
   # PORT PATHS
   # On the bank's placement a swap from R to L of a hold buffer on a long wire
@@ -502,9 +540,10 @@ if { $::env(ECO_STAGE) eq "repair" } {
   foreach load [lsort -unique [dict values $cuts]] {
     lappend merged [get_full_name [get_nets -of_objects [sta_pin $load]]]
   }
+  lappend merged {*}$estimated
   estimate_parasitics -placement
   est::set_parasitics_src detailed_routing
-  annotate ${eco}_before.spef $merged
+  annotate $spef $merged
   foreach name $merged {
     est::estimate_parasitic_net [get_nets $name]
   }
@@ -630,27 +669,37 @@ foreach name $unrouted {
   }
 }
 
-# Every signal net is routed again from the repair stage's global routes, which
-# the database keeps for all of them. Routed around the wires that the ECO left,
-# the router ended bank runs 15 to 18 on the same M3 spacing fault beside a VSS
+# With ECO_REROUTE = all, every signal net is routed again from the repair
+# stage's global routes, which the database keeps for all of them; with
+# changed, only the nets that the repair changed. Routed around the wires that
+# the first round left, the router ended bank runs 15 to 18 on the same M3 spacing fault beside a VSS
 # via stack (u_tracker/_3573_ at 43.005, 7.003 um) in a knot of faults that the
 # ECO's changes made around x = 40 to 46 um, and neither routing that net again,
 # nor moving the cells beside it, nor an obstruction over the fault removed it
 # (runs 16 to 18). The same guides routed from scratch gave the flow's route
 # stage no violation in 48 minutes; the incremental route took 57 minutes with
-# its retry after DRT-1231 in run 18.
+# its retry after DRT-1231 in run 18. So the first round routes every net, and
+# a later round, whose changes are few, only those it changed.
 set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+if { $::env(ECO_REROUTE) ni {all changed} } {
+  error "ECO: ECO_REROUTE must be all or changed"
 }
-puts "ECO: $destroyed signal wires removed, every signal net to be routed from its global route"
+if { $::env(ECO_REROUTE) eq "all" } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: $destroyed signal wires removed, every signal net to be routed from its global route"
+} else {
+  set destroyed [dict get [dict get [read_list $summary_file] repair] nets]
+  puts "ECO: only the $destroyed nets that the repair changed are routed again"
+}
 
 proc move_fault_cells { block drc_report } {
   set dbu [$block getDbUnitsPerMicron]
@@ -920,7 +969,7 @@ set rows [list \
   "cells with a new Vt" "" [dict get $repair vt_swapped] \
   "cells removed" "" [dict get $repair removed] \
   "nets changed by repair" "" [dict get $repair nets] \
-  "signal wires rerouted" "" $destroyed \
+  "signal nets rerouted" "" $destroyed \
   "DRC violations" "not run" $drc]
 puts ""
 puts [format "%-24s %12s %12s" "rcc_bank ECO" "before" "after"]

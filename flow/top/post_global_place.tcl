@@ -18,3 +18,14 @@ foreach inst [$block getInsts] {
 if {$core_flops + $apb_flops != $scan_flops} {
     utl::error FLW 742 "[expr {$scan_flops - $core_flops - $apb_flops}] scan flops are on no chain"
 }
+
+# INPUT PORT BUFFERS
+# Top run 18's placement left scan_in[35] on the APB chain's first SI pin, and scan_mode, which the
+# flow's buffer_ports skips under case analysis, on four gates, each with no buffer.
+source [file join [file dirname [info script]] ../common/port_buffers.tcl]
+set clock_ports {}
+set functional_inputs [all_inputs -no_clocks]
+foreach port [all_inputs] {
+    if {[lsearch -exact $functional_inputs $port] < 0} { lappend clock_ports [get_full_name $port] }
+}
+buffer_input_ports $block BUFx2_ASAP7_75t_R $clock_ports
