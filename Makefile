@@ -12,7 +12,7 @@ include model/model.mk
 
 .PHONY: all test ci bench model-test early early-bank early-top check-floorplan signoff signoff-bank signoff-top \
         flat-timing check-physical check-physical-bank check-physical-top check-cases reset-check \
-        scan-bank scan-top
+        latency-case scan-bank scan-top
 
 all: bank-place top-place
 
@@ -163,6 +163,38 @@ reset-check:
 	! $(PYTHON) scripts/reset_check.py --out build/checks/reset_case --patch rtl/rcc_top_init.sv \
 	  tests/cases/reset_check_no_init_reset.sed > build/checks/reset_case.log
 	grep -q 'FAIL fab0_req_ready unknown' build/checks/reset_case.log
+
+# The latency run, built with the sign-off's options, must find every bank at its figure in the
+# Interface. The second run lands bank 3's responses on the spine in a copy of the top, one cycle
+# over its figure and still within the limit of 13, and must fail. The clock gate is the kit's
+# Verilog model, because the sign-off tool writes its own translation of the cell outside the
+# repository.
+BENCH_VERILATOR = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
+                  --prefix Vbench --top-module rcc_top_tb -o bench --x-initial unique --x-assign unique \
+                  --output-groups 4 --output-split-cfuncs 1000 --build -j 4 \
+                  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" -Irtl -Itb -I. \
+                  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS    = $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES     = $(shell $(PYTHON) -c "import json; d = json.load(open('designs/rcc_top.json')); \
+                    print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUN       = prlimit --fsize=50000000 --core=0 --stack=1000000000
+
+latency-case:
+	@mkdir -p build/checks/latency build/checks/latency_case
+	$(BENCH_VERILATOR) --Mdir build/checks/latency/obj $(BENCH_MODELS) $(BENCH_FILES) \
+	  > build/checks/latency/build.log 2>&1 || { tail -20 build/checks/latency/build.log; exit 1; }
+	$(BENCH_RUN) build/checks/latency/obj/bench +verilator+seed+1 +test=latency +period_ns=1 \
+	  > build/checks/latency/run.log
+	grep -q '^BENCH PASS$$' build/checks/latency/run.log
+	sed -f tests/cases/latency_one_bank_slower.sed rtl/rcc_top.sv > build/checks/latency_case/rcc_top.sv
+	$(BENCH_VERILATOR) --Mdir build/checks/latency_case/obj $(BENCH_MODELS) \
+	  $(subst rtl/rcc_top.sv,build/checks/latency_case/rcc_top.sv,$(BENCH_FILES)) \
+	  > build/checks/latency_case/build.log 2>&1 \
+	  || { tail -20 build/checks/latency_case/build.log; exit 1; }
+	! $(BENCH_RUN) build/checks/latency_case/obj/bench +verilator+seed+1 +test=latency +period_ns=1 \
+	  > build/checks/latency_case/run.log
+	grep -q 'FAIL bank 3 read hit takes 13 cycles where the interface states 12' build/checks/latency_case/run.log
 
 # Scan shift through every chain of a level's database. The bank's second run cuts one link of a
 # chain and must fail.

@@ -313,5 +313,6 @@ statements.
      - The latency run fails only above 13 cycles. A bank off its stated figure (10, 11 or 12)
        prints a note but does not fail.
      - low
-     - Not changed. All eight banks match their stated figures today. Listed in the README.
-     - bench run ``test=latency`` (notes)
+     - The latency run now fails when a bank's read hit is off its stated figure. A copy of the
+       top that lands bank 3's responses on the spine takes 13 cycles and fails.
+     - bench run ``test=latency``, ``make latency-case``

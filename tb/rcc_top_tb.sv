@@ -1395,8 +1395,8 @@ module rcc_top_tb;
       if (worst > 13)
         fail($sformatf("bank %0d read hit takes %0d cycles, over the specification's 13", bank, worst));
       if (worst != stated[bank])
-        $display("note: bank %0d read hit takes %0d cycles where the interface states %0d", bank, worst,
-                 stated[bank]);
+        fail($sformatf("bank %0d read hit takes %0d cycles where the interface states %0d", bank, worst,
+                       stated[bank]));
     end
     far = latency[0][3] > latency[1][3] ? latency[0][3] : latency[1][3];
     $display("FIGURE far_hit_cycles %0d", far);
