@@ -19,3 +19,20 @@ set_global_routing_layer_adjustment M7 0
 
 # Cells that repair leaves over a bank are moved clear before each legalization.
 source [file join [file dirname [info script]] off_banks.tcl]
+
+# INCREMENTAL ROUTES
+# Each global_route call resets the overflow iterations to 50 and clears -allow_congestion. The
+# stock stage ends every repair with a bare global_route -end_incremental, which with overflow
+# left ran 50 more iterations over the whole die and then stopped the stage with GRT-0116 (top run
+# 17's trial: after repair_design, still running after 80 minutes; without repair, after
+# recover_power, with no database written). The incremental routes keep the overflow, and get
+# three iterations.
+if { [info commands ::top_global_route] eq "" } {
+  rename ::global_route ::top_global_route
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion -congestion_iterations 3
+    }
+    uplevel 1 [list ::top_global_route {*}$args]
+  }
+}

@@ -11,6 +11,12 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 # iterations, and the detailed router's count of violations decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The kit has no antenna diode, so antenna repair at global routing only checks. With overflow
+# left after an incremental route, that repair drops the global routes (GRT-0246, then EST-0005
+# in the stage's next estimate; top run 17's trial, and a probe on the bank's tree database with
+# its layers derated into overflow). Antennas are checked after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
+
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of
 # the final report.
