@@ -100,30 +100,26 @@ bank-route: bank-cts
 
 # POST-ROUTE ECO
 # Repair on extracted parasitics, then detailed routing again. The ECO starts from the router's
-# own 5_3_fillcell, so it can run again, and its result takes the place of 5_route.
+# own 5_3_fillcell, so it can run again, and each round's result takes the place of 5_route.
+# $(1) the round's settings, $(2) its result.
+define bank_eco_round
+	rm -f $(BANK_RESULTS)/$(2).odb $(BANK_RESULTS)/$(2).sdc && \
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_FLOW)/$(1) \
+	  WORK_HOME=$(BANK_WORK) BANK_BUILD=$(BANK_WORK) $(BANK_SETTINGS) \
+	  DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(BANK_FLOW)/eco.tcl RUN_LOG_NAME_STEM=$(2) && \
+	cp $(BANK_RESULTS)/$(2).odb $(BANK_RESULTS)/5_route.odb && \
+	cp $(BANK_RESULTS)/$(2).sdc $(BANK_RESULTS)/5_route.sdc
+endef
+
 bank-eco: bank-route
 	$(call bank_stage,eco,route,$(BANK_ECO_INPUTS),$(BANK_WORK)/eco.odb, \
-	  rm -f $(BANK_RESULTS)/5_4_eco.odb $(BANK_RESULTS)/5_4_eco.sdc && \
-	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_FLOW)/eco.mk \
-	    WORK_HOME=$(BANK_WORK) BANK_BUILD=$(BANK_WORK) $(BANK_SETTINGS) \
-	    DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(BANK_FLOW)/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_RESULTS)/5_route.odb && \
-	  cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK_RESULTS)/5_route.sdc && \
-	  cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_WORK)/eco.odb)
+	  $(call bank_eco_round,eco.mk,5_4_eco) && cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_WORK)/eco.odb)
 
-# The ECO's fix round: a second repair on the first round's extracted wires, and a route of
-# only the nets that it changed (eco_fix.mk).
+# The fix round repairs again on the first round's extracted wires and routes only the nets that
+# it changed (eco_fix.mk).
 bank-fix: bank-eco
 	$(call bank_stage,fix,eco,$(BANK_FIX_INPUTS),$(BANK_WORK)/fix.odb, \
-	  rm -f $(BANK_RESULTS)/5_5_fix.odb $(BANK_RESULTS)/5_5_fix.sdc && \
-	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_FLOW)/eco_fix.mk \
-	    WORK_HOME=$(BANK_WORK) BANK_BUILD=$(BANK_WORK) $(BANK_SETTINGS) \
-	    DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(BANK_FLOW)/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_5_fix && \
-	  cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_RESULTS)/5_route.odb && \
-	  cp $(BANK_RESULTS)/5_5_fix.sdc $(BANK_RESULTS)/5_route.sdc && \
-	  cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_WORK)/fix.odb)
+	  $(call bank_eco_round,eco_fix.mk,5_5_fix) && cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_WORK)/fix.odb)
 
 # Density fill, the final database with its extracted parasitics, and the GDS.
 bank-final: bank-fix

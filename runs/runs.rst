@@ -13,14 +13,16 @@ scan-out buffers and denser M5 straps over the recall queue, and is routed and s
 of ``177192a`` with the ECO stage; run 16 reroutes the nets of a fault left, and run 17, from an
 empty build folder, adds the cell move and repeats run 15 up to the ECO; run 18, again from an
 empty build folder, adds the obstruction round; run 19 is run 18's routed database with the
-ECO routing every signal net from scratch, signed off with three misses. The top's rows are
+ECO routing every signal net from scratch, signed off with three misses; run 20 adds the ECO's
+fix round on run 19's result. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
 output registers and egress landing registers). Run 14 is the egress and
 response rework of ``abeed9f``, and run 15 rebuilt it from an empty build folder with the same
 figures, as did run 16. Run 17 blocks the channel between the west arm's columns, and run 18
-repeats run 17 in the main build folder. ``rcc_top_placed.png`` is run 18's.
+repeats run 17 in the main build folder. Run 19 adds input buffers after stitching, and its
+tree ran on bank run 20's views. ``rcc_top_placed.png`` is run 18's.
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
@@ -74,10 +76,12 @@ rcc_bank 18 placed             +20.9     0      -0.2   n/a       35,349   n/a  2
             the ECO
             ECO, obstruction                                              1
             round stopped
-rcc_bank 19 ECO routed from      -36.1     -0.04  +3.9                      0               rcc_bank_eco_19.rst
+rcc_bank 19 ECO routed from    -36.1     -0.04  +3.9                      0               rcc_bank_eco_19.rst
             scratch                      ns
             sign-off           -39.1     -0.05  +3.9                      0
                                          ns
+rcc_bank 20 ECO fix round      +17.3     0      +3.9                      0               rcc_bank_eco_20.rst
+            sign-off           +16.2     0      +3.9                      0
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a  281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a  281,381    rcc_top_place_6.rst
@@ -122,4 +126,10 @@ rcc_top 17  placed, west arm   -4.0      -13.7  -7.8   n/a       148,863  n/a  2
             trial views                  ns
 rcc_top 18  placed (run 17     -4.0      -13.7  -7.8   n/a       148,863  n/a  295,897    rcc_top_place_17.rst
             again)                       ps
+rcc_top 19  placed, input      -3.7      -13.3  +5.2   n/a       148,868  n/a  295,897    rcc_top_cts_19.rst
+            buffers                      ps
+            tree stage on      -43.3     -1.15  -44.9            167,273
+            bank run 20's                ns
+            views
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
+

@@ -10,47 +10,45 @@ an APB4 register file.
 
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
-The design is **not signed off**. Both levels are built at full size. Bank run 19, on the
-current bank RTL, is routed to GDS with its hand-off views: its post-route ECO stage now routes
-every signal net again from its global routes (`c25bbee`), which ended with no router fault
-where the incremental route had kept one M3 fault through runs 15 to 18. Its sign-off run ends
-FAIL: 25 checks pass, setup misses by 39.1 ps on 3 input endpoints, 3 pins are over the slew
-limit on the new wires, and `scan_in[1]` meets a flop with no buffer
-(`runs/rcc_bank_eco_19.rst`); each has a row in `signoff/pending`. The top's floorplan now keeps the channel between the west arm's columns free of cells
-(`142c704`): the repeaters that repair put there had needed jogs across banks with no track.
-Top run 17 places at -4.0 ps on 8 endpoints, and its tree and global routing, trials on bank run
-18's views before the ECO, left setup at -22.0 ps and hold at FF at -33.9 ps after the tree, and
-1,342 of overflow on 1,141 gcells after ten overflow iterations (run 13: 4,212 on 3,573). The top
-is not routed. RTL freeze is not declared. Figures are from commit `dde5ddb` and the runs named
-beside them.
+The design is **not signed off** as a whole. The partition is: bank run 20 ends `SIGNOFF PASS`
+(27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). Its post-route
+ECO now has a fix round (`952e908`) that repairs once more on the first round's extracted wires,
+buffers input ports that met a flop directly, and routes only the 211 nets it changed. The top
+is not routed. Top run 19 (input buffers after stitching) places at -3.7 ps on 8 endpoints. Its
+tree stage, on bank run 20's views, leaves setup at -43.3 ps and hold at FF at -44.9 ps, with
+bank 3's clock 83 ps late against the top's mean (`runs/rcc_top_cts_19.rst`). Two trials of the
+global route stage showed that the stock stage cannot end with overflow left. Its incremental
+routes drop `-allow_congestion`, and its antenna repair drops the global routes. Both are
+changed (`43e6af6`), and the stage has not yet run to its end. RTL freeze is not declared.
+Figures are from commit `43e6af6` and the runs named beside them.
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles (11 before the tap output register) | bench run `test=latency` at `abeed9f` |
+| Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles; every bank at its stated figure (10 to 12) | bench run `test=latency` at `ca4ac24`, `make latency-case` |
 | Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
 | Recall drain of a fully dirty region | about 128 egress beats | 210 cycles at seed 1, with other traffic running (215 at `933ed50`) | bench run `test=recall` at `abeed9f` |
-| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | -39.1 ps, 3 endpoints, all `fill_data` inputs through hold-buffer chains (sign-off, extracted; bank runs 13 and 14 before the ECO: -55.1 ps, 61) | bank run 19, `runs/rcc_bank_eco_19.rst` |
-| Bank hold at FF | slack at least 0 | +3.9 ps (sign-off, extracted) | bank run 19 |
-| Bank slew and clock slew | 320 ps, 60 ps at clock pins | 3 pins over, worst 350.5 ps at a scan input on the ECO's new wires; clocks pass | bank run 19 |
-| Bank DRC | none | 0 in the router; sign-off: PASS (52 of 256 windows) | bank run 19 |
-| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD at tag SRAM 2 | bank run 13 (IR passes in run 14) |
-| Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 19 |
-| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14 and 19 |
+| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +16.2 ps (sign-off, extracted; run 19 before the fix round: -39.1 ps on 3 endpoints) | bank run 20, `runs/rcc_bank_eco_20.rst` |
+| Bank hold at FF | slack at least 0 | +3.9 ps (sign-off, extracted) | bank run 20 |
+| Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over, worst 279.4 ps; clocks pass | bank run 20 |
+| Bank DRC | none | 0 in the router; sign-off: PASS (52 of 256 windows) | bank run 20 |
+| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD at tag SRAM 2 | bank run 20 |
+| Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
+| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
 | Partition utilization | 54% | 53.5% placed, 55.9% after the tree | bank runs 13 and 14 |
 | SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 18.5% placed, 16.6% after the tree | bank run 14, top run 14 |
-| Top placed at SS | slack at least 0 | -4.0 ps, 8 endpoints, a merge register into port 1's response (estimated wires; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top runs 17 and 18, `runs/rcc_top_place_17.rst` |
-| Top after the clock tree, before repair | slack at least 0 | -143.3 ps, 1,790 endpoints, clock gate enables at worst (run 14: -205.9 ps, 1,801 on bank run 14's views); trial views of bank run 18 before its ECO | top run 17, `runs/rcc_top_place_17.rst` |
-| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -22.0 ps on 25 endpoints (bank 6's region miss into the allocator), hold at FF -33.9 ps on 114 (placement parasitics; run 14 on bank run 14's views: +0.5 ps and -10.7 ps); trial views of bank run 18 | top run 17, `runs/rcc_top_place_17.rst` |
+| Top placed at SS | slack at least 0 | -3.7 ps, 8 endpoints, a merge register into port 1's response (estimated wires; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 19, `runs/rcc_top_cts_19.rst` |
+| Top after the clock tree, before repair | slack at least 0 | -142.4 ps, 1,873 endpoints, clock gate enables at worst (run 17 on bank run 18's trial views: -143.3 ps, 1,790) | top run 19, `runs/rcc_top_cts_19.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -43.3 ps on 36 endpoints (bank 6's region miss into the allocator), hold at FF -44.9 ps on 217 (placement parasitics; run 17 on bank run 18's trial views: -22.0 ps and -33.9 ps) | top run 19, `runs/rcc_top_cts_19.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
-| Bank registers against the top's mean clock arrival | within 30 ps | -13.0 to +15.0 ps at SS, -16.7 to +11.6 ps at FF, estimated from the bank views' clock tree paths | top run 11, tree stage, `runs/rcc_top_cts_11.rst` |
+| Bank registers against the top's mean clock arrival | within 30 ps | bank 3 +83.2 ps at SS and +69.2 ps at FF, the other seven -4.6 to +9.8 ps, estimated from the bank views' clock tree paths (run 17 trial: -7.0 to +14.3 ps) | top run 19, tree stage, `runs/rcc_top_cts_19.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
 | Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `abeed9f` | sign-off's coverage check |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
-| Top global routing | no overflow | run 17: 1,342 of overflow on 1,141 gcells after ten iterations (run 13: 4,212 on 3,573), around the top of the blocked channel where bank 6's and 7's wires turn across the banks' corners | top run 17, `runs/rcc_top_grt_17.rst` |
+| Top global routing | no overflow | 1,342 to 1,346 of overflow after ten iterations in run 17's stage and two trials on its tree (run 13: 4,212 on 3,573 gcells), around the top of the blocked channel where bank 6's and 7's wires turn across the banks' corners; the stage has not yet run to its end | top run 17, `runs/rcc_top_grt_17.rst`, `runs/rcc_top_cts_19.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -70,6 +68,18 @@ Closed:
   electrical, corners, crossings, LVS, bench, coverage, clocks, constrained, SDC, routing,
   gate-level simulation, power, DRC, IR, mutants and RTL pass; slack is open.
 - The bank's coverage and both mutant draws.
+- The partition's sign-off. Bank run 20 ends `SIGNOFF PASS` with 27 checks
+  (`runs/rcc_bank_eco_20.rst`). Its post-route ECO (`flow/bank/eco.tcl`) runs two rounds. The
+  first, `make bank-eco`, repairs on extracted parasitics, mostly by giving the input ports' hold
+  chains a faster Vt, and routes every signal net again from its global routes, because an
+  incremental route of its 636 changed nets kept one M3 fault through bank runs 15 to 18. The
+  fix round, `make bank-fix`, repairs again on the first round's extracted wires, buffers input
+  ports that meet logic directly (`flow/common/port_buffers.tcl`), and routes only its 211
+  changed nets. Sign-off read setup +16.2 ps at SS, hold +3.9 ps at FF, no slew violation and
+  0.78% IR drop, where run 19 without the fix round read -39.1 ps on three inputs.
+- The latency run fails when a bank's read hit is off its stated figure (design review, Fourth
+  review, item 5). `make latency-case` shows that a copy of the top with bank 3's responses
+  landed on the spine (13 cycles, within the limit) fails it.
 - CI (`.ci/run`) synthesizes the top against a Liberty stub of the bank's RTL ports beside the
   bank's placement, and runs the placed bank's checks side by side. In a clean clone with the CI
   of `bf0e3bf` and an empty HOME it passed in 14 minutes 26 seconds beside other runs (34
@@ -127,47 +137,23 @@ Closed:
 
 Open:
 
-- Bank setup at SS: in bank runs 13 and 14, 50 input-port endpoints (`fill_data`, `fill_addr`,
-  `fill_valid`, `req_data`) miss by up to 55 ps, and 11 paths into `last_place` by up to 12 ps;
-  hold repair had put up to four BUFx2 on an input against the port's minimum budget of 0 at
-  FF. The post-route ECO stage (`flow/bank/eco.tcl`, `make bank-eco`, now between routing and
-  the final stage) repairs on extracted parasitics, mostly by giving those hold chains faster
-  Vt, and routes again. On a copy of run 14's routed database it ended with no routing
-  violation, and sign-off's timing on the result read setup +10.6 ps at SS and hold +2.0 ps at
-  FF (electrical, clocks, routing and DRC pass; `runs/rcc_bank_eco_14.rst`). Bank run 15 ran the
-  stage from `make` on the current bank RTL (routed before it with no fault, -59.2 ps at SS
-  extracted): its repair reached +20.0 ps on its own estimate, but its routing kept one M3
-  spacing fault to VSS through 42 iterations and was stopped (`runs/rcc_bank_eco_15.rst`). With
-  the router stopped after 30 iterations and the nets of a remaining fault routed again
-  (`9b2cbfd`), bank run 16 kept the same fault (u_tracker's `_3573_` against VSS at 43.005,
-  7.003 um) through two reroutes. The stage now moves the cells with a pin on such a fault's nets
-  two sites along their row and routes their nets again (`014a2aa`); on run 16's repaired
-  database that moved 6 cells and freed 23 nets. Bank run 17 ran that stage from `make` and kept
-  the fault (`runs/rcc_bank_eco_17.rst`). The stage now first puts a routing obstruction on the
-  fault's layer over its box while the fault's signal nets are routed again, and removes it
-  before writing the database (`b6c4da7`); in bank run 18 the fault was still there after 15 of
-  that round's iterations (`runs/rcc_bank_eco_18.rst`). The router's reports place the fault in
-  a knot of faults that the ECO's incremental routing makes around x = 40 to 46 um, where the ECO
-  changed only the Vt of five buffers. The route stage now routes every signal net again from
-  the repair stage's global routes (`c25bbee`), as the flow's route stage did with no fault. Bank
-  run 19 routed that way with no fault in 86 minutes, but the new wires took the repair's +20 ps
-  estimate to -36.1 ps, and sign-off read -39.1 ps on 3 `fill_data` endpoints, 3 slew
-  violations (worst 350.5 ps) and `scan_in[1]` unbuffered, a flow fault present since placement
-  of this RTL (`runs/rcc_bank_eco_19.rst`). Next: an input buffer on each `scan_in` port in the
-  scan stitching, and a second repair on the ECO's extracted wires. Rows for the three misses stand
-  in `signoff/pending`; the sign-off run itself was started before the slew and port rows were
-  written, so it reports FAIL rather than OPEN.
-- The top is not routed. Its tree and global routing (run 17) ran as trials on views of bank
-  run 18's routed database before its ECO, and must run again on the views of a bank that signs
-  off. After the tree, setup missed by 22.0 ps on 25 endpoints (bank 6's region miss
-  `alc_miss_valid` into the allocator's miss entry, 10 cells, the longest crossing of the
-  floorplan) and hold at FF by 33.9 ps on 114 endpoints, against +0.5 ps and -10.7 ps for run 14
-  on bank run 14's views; the global routing stage's repair reads both again on the global routes.
-  Its global route left 1,342 of overflow on 1,141 gcells after ten iterations
-  (`runs/rcc_top_grt_17.rst`), around the top of the blocked channel where bank 6's egress and
-  bank 7's request wires turn across the banks' corners; detailed routing has not been tried.
-  The clock chain of banks 6 and 7 now runs about 165 um on M7 between repeaters at the ends of
-  the blocked channel; its slew there is not yet read from a routed top.
+- The bank's scan stitching still leaves a `scan_in` port with no buffer when the flow gave it
+  none (chain 1 since placement). The ECO's fix round buffers it after routing, and the top's
+  placement buffers its own inputs after stitching. Fixing the stitching itself would rebuild the
+  bank from its floorplan.
+- The fix round's route stops once with DRT-1231 on a flop's SE pin of a net that it did not
+  change, and routes again without that wire (17.6 minutes lost in run 20).
+- The top is not routed. Top run 19's tree on bank run 20's views left setup at -43.3 ps on 36
+  endpoints (bank 6's region miss `alc_miss_valid` into the allocator's miss entry, 10 cells,
+  the longest crossing of the floorplan) and hold at FF at -44.9 ps on 217. Bank 3's clock pin
+  came 83 ps late against the top's mean: the partition clock step chose a late feed point, and
+  its estimate of the pin's arrival was 117 ps short (`runs/rcc_top_cts_19.rst`). The global
+  route leaves about 1,340 of overflow after ten iterations, around the top of the blocked
+  channel where bank 6's egress and bank 7's request wires turn across the banks' corners. The
+  stage's incremental routes and antenna repair are changed so that it can end with that
+  overflow (`43e6af6`), but it has not yet run to its end, and detailed routing has not been
+  tried. The clock chain of banks 6 and 7 runs about 165 um on M7 between repeaters at the ends
+  of the blocked channel; its slew there is not yet read from a routed top.
 - The fill race's release offsets in the bench were not swept again after the tap output
   register changed the request timing. The top's draw still catches 29 of 30 (its survivor in
   `rcc_bank_ingress` is bank 0's, where the race does not run).
@@ -197,11 +183,9 @@ Open:
   that shift paths get hold repair; they carry data only in shift cycles, at the shift mode's
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
-- The latency of each bank is printed by the bench as a note only; no bench run fails when a
-  nearer bank's read hit takes longer than its budget (design review, Fourth review, item 5).
-  Only the farthest bank's 12 cycles are checked against the limit.
-- `make signoff` has not run as one command. RTL freeze has not been declared: neither level has
-  been built to the end with the RTL of `abeed9f`.
+- `make signoff` has not run as one command. RTL freeze has not been declared: the top has not
+  been built to the end with the RTL of `abeed9f`. Scan shift, the physical checks and flat
+  timing have not run on bank run 20's final database.
 
 ## Using the repository
 
@@ -211,10 +195,10 @@ Open:
 | `make ci` | What CI runs (`.ci/run`): `make test`, the reference model's tests, the reset check, the bank through placement, the floorplan and scan check, `signoff run --early` on both levels, and scan shift through the placed bank's chains |
 | `make model` | Both Murphi models with rumur (outside CI, about seven minutes) |
 | `make bank-place`, `make top-place` | Each level through placement; a stage reruns only when the content of its inputs changed |
-| `make bank-route`, `make bank-eco`, `make bank-final`, `make bank-views` | The bank through routing and its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
+| `make bank-route`, `make bank-eco`, `make bank-fix`, `make bank-final`, `make bank-views` | The bank through routing and the two rounds of its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | The top's later stages, which read the routed bank's views |
 | `make signoff` | `signoff run` on the bank and then on the top, flat timing, the physical checks, the reset check and scan shift through every chain |
-| `make reset-check`, `make scan-bank`, `make check-cases` | The project's own checks, each also run against its bad input |
+| `make reset-check`, `make scan-bank`, `make latency-case`, `make check-cases` | The project's own checks, each also run against its bad input |
 
 `build/` holds every result and may be a link to a cache folder. Nothing in it is committed.
 
