@@ -64,4 +64,8 @@ hold path is ``u_report/mask[31]`` into the write queue's SRAM input. The mutant
 survivors are 13 of the whole draw and 90, 97 and 105 of the control draw, as in run 19. DRC
 ran on 52 of 256 windows. The equivalence and RTL checks compare with ``scan_en`` at 0 only.
 
-Not run on run 20: ``make scan-bank``, ``make check-physical-bank`` and flat timing.
+On run 20's databases ``make scan-bank`` passed through all 4 chains (7,014 scan flops, none
+off a chain, and the cut-link case failed as it must), and ``make check-physical-bank`` read
+53.4% utilization placed (target 54%) and an SLVT share of 22.5% in the final database (at most
+25%). Flat timing across both levels needs the routed top and has not run.
+``rcc_bank_routed.png`` is run 20's final database.

@@ -36,8 +36,8 @@ Figures are from commit `43e6af6` and the runs named beside them.
 | Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD at tag SRAM 2 | bank run 20 |
 | Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
-| Partition utilization | 54% | 53.5% placed, 55.9% after the tree | bank runs 13 and 14 |
-| SLVT share | at most 25% | bank 22.3% in the final database (`make check-physical-bank`), 22.7% after the tree; top 18.5% placed, 16.6% after the tree | bank run 14, top run 14 |
+| Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
+| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 18.5% placed, 16.7% after the tree | bank run 20, top run 19 |
 | Top placed at SS | slack at least 0 | -3.7 ps, 8 endpoints, a merge register into port 1's response (estimated wires; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 19, `runs/rcc_top_cts_19.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -142.4 ps, 1,873 endpoints, clock gate enables at worst (run 17 on bank run 18's trial views: -143.3 ps, 1,790) | top run 19, `runs/rcc_top_cts_19.rst` |
 | Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -43.3 ps on 36 endpoints (bank 6's region miss into the allocator), hold at FF -44.9 ps on 217 (placement parasitics; run 17 on bank run 18's trial views: -22.0 ps and -33.9 ps) | top run 19, `runs/rcc_top_cts_19.rst` |
@@ -85,8 +85,8 @@ Closed:
   of `bf0e3bf` and an empty HOME it passed in 14 minutes 26 seconds beside other runs (34
   minutes before). A port check holds the stub to the placed bank and fails on a stub without
   `scan_en`; the top's netlist from the stub was byte-identical to the one from the abstract.
-- Scan shift through the 4 chains of bank run 14's final database (`make scan-bank`; the cut-link
-  case now also cuts a chain that starts at a hold buffer).
+- Scan shift through the 4 chains of bank run 20's final database (`make scan-bank`; the cut-link
+  case also cuts a chain that starts at a hold buffer).
 - The project's own checks, each seen to fail on a bad input (`tests/cases`): the four-state
   reset check in Icarus (`make reset-check`, 21 outputs known after each reset), scan shift
   through every chain (`make scan-bank`, `make scan-top`: 4 bank chains and 36 top chains pass
@@ -184,8 +184,9 @@ Open:
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
 - `make signoff` has not run as one command. RTL freeze has not been declared: the top has not
-  been built to the end with the RTL of `abeed9f`. Scan shift, the physical checks and flat
-  timing have not run on bank run 20's final database.
+  been built to the end with the RTL of `abeed9f`. Flat timing needs the routed top. On bank
+  run 20, scan shift passed through its 4 chains and the physical checks passed (53.4%
+  utilization placed, 22.5% SLVT).
 
 ## Using the repository
 
