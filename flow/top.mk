@@ -132,7 +132,8 @@ $(TOP_STAMPS)/place.key: FORCE_TOP $(TOP_RESULTS)/2_floorplan.odb
 	$(call top_key,$(TOP_STAMPS)/floorplan.key $(TOP_FLOW_DIR)/place.mk $(TOP_FLOW_DIR)/pre_global_place.tcl \
 	  $(TOP_FLOW_DIR)/post_global_place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/scan_enable.tcl \
 	  $(TOP_FLOW_DIR)/post_detail_place.tcl $(TOP_FLOW_DIR)/off_banks.tcl $(TOP_SOURCES_DIR)/flow/common/scan.tcl \
-	  $(TOP_SOURCES_DIR)/flow/common/port_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl,$(TOP_DONT_USE))
+	  $(TOP_SOURCES_DIR)/flow/common/port_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl \
+	  $(TOP_FLOW_DIR)/partition_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/clock.tcl,$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.key
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place

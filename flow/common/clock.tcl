@@ -125,14 +125,15 @@ proc clock_root_net {inst} {
 # PARTITION CLOCKS
 # Each partition clock pin gets a chain of repeaters of its own, every
 # spacing um along the spine and up the channels, so that no register net
-# carries a partition's wire. Each chain starts at a pin of the ungated
-# register tree on the spine, the one whose arrival, with the chain at about
-# 0.8 ps a micron, comes nearest to 20 ps below the top's mean register
+# carries a partition's wire. Each chain starts beside a buffer of the ungated
+# register tree near the spine, the one whose arrival, with the chain at the
+# given rate in ps a micron, comes nearest to 20 ps below the top's mean register
 # arrival less the partition's own latency, which leaves room for the
-# estimate's error. Delay buffers at the head of each chain then
-# close the rest, from the measured arrivals at both corners, in up to three
-# rounds.
-proc build_partition_clocks {record latencies master_name spacing} {
+# estimate's error. A chain whose pin then measures more than 10 ps late is
+# built again once, from a feed chosen with that chain's measured error. Delay
+# buffers at the head of each chain then close the rest, from the measured
+# arrivals at both corners, in up to three rounds.
+proc build_partition_clocks {record latencies master_name spacing rate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $record]
@@ -150,30 +151,33 @@ proc build_partition_clocks {record latencies master_name spacing} {
   set chains {}
   foreach line $lines {
     lassign $line name pin
-    set inst [$block findInst $name]
-    lassign [[$inst findITerm $pin] getAvgXY] found x y
-    lassign [outside_point $inst $x $y $dbu] ex ey
-    lassign [partition_chain_feed $block $candidates $ex $ey $row [expr {50 * $dbu}] $target] \
-      feed fx fy arrival estimate
-    utl::info FLW 748 [format "%s fed from %s at (%.1f, %.1f) um, %.1f ps there, about %.1f ps at its pin" \
-      $name [$feed getName] [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}] $arrival $estimate]
-
     set label [string map {\\ "" [ _ ] _ / _} $name]
-    set net $feed
-    set index 0
-    # The first repeater stands at the feed pin, so that the register net
-    # takes no wire of the chain.
-    set points [repeater_points [clock_route $block $fx $fy $ex $ey] [expr {$spacing * $dbu}]]
-    foreach point [linsert $points 0 [list $fx $fy]] {
-      set next [odb::dbNet_create $block "${label}_clk_$index"]
-      $next setSigType CLOCK
-      clock_buffer $block $master "${label}_clk_repeater_$index" $net $next {*}$point
-      set net $next
-      incr index
-    }
-    [$inst findITerm $pin] connect $net
-    lappend chains [list $name $pin $label]
+    set estimate [build_partition_chain $block $master $candidates $name $pin $label $row $spacing $rate $target]
+    lappend chains [list $name $pin $label $estimate]
   }
+
+  # Chains that came out late
+  # Top run 19 fed bank 3 from a register net's pin 164 um from its driver,
+  # and its pin came 117 ps after the estimate. Each chain's pin is measured
+  # here; one more than 10 ps after the target is built again from a feed
+  # chosen with the target less that chain's own error.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set rebuilt {}
+  foreach chain $chains {
+    lassign $chain name pin label estimate
+    set arrival [partition_pin_arrival "$name/$pin" slow]
+    set error [expr {$arrival - $estimate}]
+    utl::info FLW 749 [format "%s: pin %.1f ps at SS, %+.1f ps from its estimate" $name $arrival $error]
+    if {$arrival > $target + 10.0} {
+      remove_partition_chain $block $label
+      set estimate [build_partition_chain $block $master $candidates $name $pin $label $row $spacing $rate \
+        [expr {$target - $error}]]
+      set chain [list $name $pin $label $estimate]
+    }
+    lappend rebuilt $chain
+  }
+  set chains $rebuilt
 
   # Delay at the head of each chain
   # Each round measures how far each partition's registers would stand from
@@ -216,28 +220,72 @@ proc build_partition_clocks {record latencies master_name spacing} {
   return $chains
 }
 
-# The pin of the clk port's net or of a net of the ungated register tree,
-# within reach of the spine's row, from which a chain to (x, y) arrives
-# nearest to 20 ps below the target. Returns the net, the pin's place, the arrival
-# there and the estimate at the end of the chain.
-proc partition_chain_feed {block candidates x y row reach target} {
+# One partition clock pin's chain of repeaters, from the feed that
+# partition_chain_feed picks for the given target. Returns the estimate at
+# the pin.
+proc build_partition_chain {block master candidates name pin label row spacing rate target} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  lassign [outside_point $inst $x $y $dbu] ex ey
+  lassign [partition_chain_feed $block $candidates $ex $ey $row [expr {50 * $dbu}] $rate $target] \
+    feed fx fy arrival estimate
+  utl::info FLW 748 [format "%s fed from %s at (%.1f, %.1f) um, %.1f ps there, about %.1f ps at its pin" \
+    $name [$feed getName] [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}] $arrival $estimate]
+  set net $feed
+  set index 0
+  # The first repeater stands beside the feed's driver, so that the register
+  # net takes no wire of the chain.
+  set points [repeater_points [clock_route $block $fx $fy $ex $ey] [expr {$spacing * $dbu}]]
+  foreach point [linsert $points 0 [list $fx $fy]] {
+    set next [odb::dbNet_create $block "${label}_clk_$index"]
+    $next setSigType CLOCK
+    clock_buffer $block $master "${label}_clk_repeater_$index" $net $next {*}$point
+    set net $next
+    incr index
+  }
+  [$inst findITerm $pin] connect $net
+  return $estimate
+}
+
+# Remove a chain that build_partition_chain made, before any delay buffer.
+proc remove_partition_chain {block label} {
+  foreach inst [$block getInsts] {
+    if {[string match "${label}_clk_repeater_*" [$inst getName]]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp "^${label}_clk_\\d+\$" [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The net of a buffer of the ungated register tree, within reach of the
+# spine's row, from which a chain to (x, y) arrives nearest to 20 ps below the
+# target. The chain starts at the buffer's place, where its output has the
+# arrival that the timer gives: a far pin of a register net comes later, with
+# a slow edge (top run 19, bank 3: 45 ps of wire to the pin and 54 ps through
+# the first repeater). Returns the net, the place, the arrival there and the
+# estimate at the end of the chain.
+proc partition_chain_feed {block candidates x y row reach rate target} {
   set dbu [$block getDbUnitsPerMicron]
   set best {}
   set fallback {}
   foreach candidate $candidates {
     lassign $candidate driver net arrival
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found px py
-      if {abs($py - $row) > $reach} continue
-      set length [route_length [clock_route $block $px $py $x $y]]
-      set estimate [expr {$arrival + 0.8 * $length / $dbu}]
-      set entry [list $net $px $py $arrival $estimate]
-      if {$estimate <= $target - 20.0 && (![llength $best] || $estimate > [lindex $best 4])} {
-        set best $entry
-      }
-      if {![llength $fallback] || $estimate < [lindex $fallback 4]} {
-        set fallback $entry
-      }
+    lassign [$driver getLocation] px py
+    if {abs($py - $row) > $reach} continue
+    set length [route_length [clock_route $block $px $py $x $y]]
+    set estimate [expr {$arrival + $rate * $length / $dbu}]
+    set entry [list $net $px $py $arrival $estimate]
+    if {$estimate <= $target - 20.0 && (![llength $best] || $estimate > [lindex $best 4])} {
+      set best $entry
+    }
+    if {![llength $fallback] || $estimate < [lindex $fallback 4]} {
+      set fallback $entry
     }
   }
   return [expr {[llength $best] ? $best : $fallback}]

@@ -13,8 +13,12 @@ estimate_parasitics -placement
 set bank_latency [dict create \
   slow [liberty_clock_latency $::env(BANK_VIEWS)/rcc_bank_slow.lib] \
   fast [liberty_clock_latency $::env(BANK_VIEWS)/rcc_bank_fast.lib]]
+# The chains are SLVT. From the trunk to bank 3's pin (208 um) on top run 19's
+# tree, BUFx12f every 90 um took 168.4 ps in RVT and 114.9 ps in SLVT (0.55 ps a
+# micron); BUFx16f and BUFx24 were no faster. In RVT, run 20's first tree could
+# not bring bank 3 within 70 ps of the top's mean.
 set chains [build_partition_clocks $::env(RESULTS_DIR)/partition_clocks.txt \
-  $bank_latency BUFx12f_ASAP7_75t_R 90]
+  $bank_latency BUFx12f_ASAP7_75t_SL 90 0.55]
 estimate_parasitics -placement
 report_partition_clocks $chains $bank_latency
 

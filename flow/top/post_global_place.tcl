@@ -29,3 +29,7 @@ foreach port [all_inputs] {
     if {[lsearch -exact $functional_inputs $port] < 0} { lappend clock_ports [get_full_name $port] }
 }
 buffer_input_ports $block BUFx2_ASAP7_75t_R $clock_ports
+
+# PARTITION OUTPUT BUFFERS
+source [file join [file dirname [info script]] partition_buffers.tcl]
+buffer_partition_outputs $block BUFx4f_ASAP7_75t_R 20
