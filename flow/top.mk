@@ -133,7 +133,7 @@ $(TOP_STAMPS)/place.key: FORCE_TOP $(TOP_RESULTS)/2_floorplan.odb
 	  $(TOP_FLOW_DIR)/post_global_place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/scan_enable.tcl \
 	  $(TOP_FLOW_DIR)/post_detail_place.tcl $(TOP_FLOW_DIR)/off_banks.tcl $(TOP_SOURCES_DIR)/flow/common/scan.tcl \
 	  $(TOP_SOURCES_DIR)/flow/common/port_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl \
-	  $(TOP_FLOW_DIR)/partition_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/clock.tcl,$(TOP_DONT_USE))
+	  $(TOP_FLOW_DIR)/partition_buffers.tcl $(TOP_FLOW_DIR)/partition_clocks.tcl,$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.key
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-place
@@ -149,7 +149,7 @@ TOP_LATE_REPAIR = TNS_END_PERCENT=10
 $(TOP_STAMPS)/cts.key: FORCE_TOP $(TOP_RESULTS)/3_place.odb | $(TOP_BANK_ROUTED)
 	$(call top_key,$(TOP_STAMPS)/place.key $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/pre_cts.tcl \
 	  $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/port_clocks.tcl $(TOP_FLOW_DIR)/off_banks.tcl \
-	  $(TOP_SOURCES_DIR)/flow/common/clock.tcl \
+	  $(TOP_SOURCES_DIR)/flow/common/clock.tcl $(TOP_FLOW_DIR)/partition_clocks.tcl \
 	  $(TOP_SOURCES_DIR)/flow/common/report.tcl \
 	  $(BANK_FINAL_VIEW_FILES),$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
 

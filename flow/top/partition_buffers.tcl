@@ -10,8 +10,8 @@
 # pin gets a buffer of the given master just outside the bank edge nearest the pin, placed but
 # not legalized. The pin's new net, from the pin to the buffer, is made dont-touch, so that no
 # repair removes the buffer; repair may still size it. Returns the number of buffers made.
-# outside_point is clock.tcl's: two microns outside the nearest edge.
-source [file join [file dirname [info script]] ../common/clock.tcl]
+# outside_point is partition_clocks.tcl's: two microns outside the nearest edge.
+source [file join [file dirname [info script]] partition_clocks.tcl]
 
 proc buffer_partition_outputs { block master_name reach } {
   set master [[ord::get_db] findMaster $master_name]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] ../common/report.tcl]
 source [file join [file dirname [info script]] ../common/clock.tcl]
+source [file join [file dirname [info script]] partition_clocks.tcl]
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which
