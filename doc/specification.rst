@@ -527,14 +527,18 @@ Clock structure
 The ``clk`` pin is on the west edge of the spine. The tree builder clocks the top's own
 registers and clock gates, with the partitions' clock pins cut away while it runs. Each
 partition clock pin, at the middle of its pin edge, then gets a trunk of its own: a chain of
-BUFx12f repeaters every 90 um along the spine, and up the channel between banks 4 and 5 for
+SLVT BUFx12f repeaters every 90 um along the spine, and up the channel between banks 4 and 5 for
 banks 6 and 7. That channel holds no cell (see Channels and outline), so the repeaters that the
 chain would put in it move to its ends, on the spine and in the channel above banks 4 and 5,
-and the wire between them runs about 165 um (top run 17). Each chain starts at a pin of the ungated register tree on the spine, chosen so
-that the chain arrives about 20 ps ahead of the time it needs, and delay buffers at its head
-close the rest from the measured arrivals at SS and FF, so that the bank's registers stand at
-the top's mean (see the targets below). The first repeater stands at the feeding pin, so the
-register net takes none of the chain's wire.
+and the wire between them runs about 165 um (top run 17). Each chain starts beside a buffer of
+the ungated register tree near the spine, chosen so that the chain, estimated at 0.55 ps/um,
+arrives about 20 ps ahead of the time it needs. A chain that arrives more than 10 ps late is
+built again once from a feed chosen with its measured error, and delay buffers at each chain's
+head close the rest from the measured arrivals at SS and FF, so that the bank's registers stand
+at the top's mean (see the targets below). The first repeater stands beside the feed's driver,
+so the register net takes none of the chain's wire. The chains are SLVT because bank 3, at the
+far end of the spine, could not be reached in time with RVT repeaters (top run 20: 70.7 ps late
+at SS; ``runs/rcc_top_cts_20.rst``).
 
 Inside the bank, each SRAM gets a clock buffer of its own next to its clock pins, driven from
 the net above the nearest leaf buffer of the register tree, so that the SRAM is clocked at the
@@ -648,7 +652,10 @@ and banks 5 and 7, where the pins of banks 6 and 7 face south. The channel betwe
 arm's columns carries wires only: it is a hard placement blockage with no rows. Over a bank only
 M7 is free, and it runs north to south, so a repeater there on a wire of bank 6 or 7 needed a jog
 across a bank with no track for it (top runs 13 and 16); those repeaters stand on the spine and
-in the channel above banks 4 and 5 instead.
+in the channel above banks 4 and 5 instead. A bank's output is weak (about 2.5 ps more for each
+fF of load), so each output whose net reaches a load more than 20 um away gets a buffer just
+outside the bank edge at its pin, placed after global placement (top run 20). For banks 6 and 7
+that buffer drives the crossing of bank 4 or 5 alone.
 
 =============================== ======================================== ==========
 Dimension                       Derivation                               um or um2

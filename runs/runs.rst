@@ -22,7 +22,10 @@ output registers and egress landing registers). Run 14 is the egress and
 response rework of ``abeed9f``, and run 15 rebuilt it from an empty build folder with the same
 figures, as did run 16. Run 17 blocks the channel between the west arm's columns, and run 18
 repeats run 17 in the main build folder. Run 19 adds input buffers after stitching, and its
-tree ran on bank run 20's views. ``rcc_top_placed.png`` is run 18's.
+tree ran on bank run 20's views; its global route row gives setup after the stage's repair of
+the worst tenth and hold before its hold repair, both on global-route parasitics. Run 20, in a
+trial build folder, buffers the banks' outputs at their pins and builds the partition clock
+chains in SLVT. ``rcc_top_placed.png`` is run 18's.
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
@@ -131,5 +134,12 @@ rcc_top 19  placed, input      -3.7      -13.3  +5.2   n/a       148,868  n/a  2
             tree stage on      -43.3     -1.15  -44.9            167,273
             bank run 20's                ns
             views
+            global route,      -5.9      n/a    -150.9 1,464                              rcc_top_grt_19.rst
+            stage stopped in                           (M6 925)
+            hold repair
+rcc_top 20  placed, bank       -3.2      -6.2   +5.2   n/a       152,266  n/a  295,897    rcc_top_cts_20.rst
+            outputs buffered             ps
+            tree stage, SLVT   -33.4     -0.66  -39.7            168,771
+            partition chains             ns
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 

@@ -11,16 +11,18 @@ an APB4 register file.
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
 The design is **not signed off** as a whole. The partition is: bank run 20 ends `SIGNOFF PASS`
-(27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). Its post-route
-ECO now has a fix round (`952e908`) that repairs once more on the first round's extracted wires,
-buffers input ports that met a flop directly, and routes only the 211 nets it changed. The top
-is not routed. Top run 19 (input buffers after stitching) places at -3.7 ps on 8 endpoints. Its
-tree stage, on bank run 20's views, leaves setup at -43.3 ps and hold at FF at -44.9 ps, with
-bank 3's clock 83 ps late against the top's mean (`runs/rcc_top_cts_19.rst`). Two trials of the
-global route stage showed that the stock stage cannot end with overflow left. Its incremental
-routes drop `-allow_congestion`, and its antenna repair drops the global routes. Both are
-changed (`43e6af6`), and the stage has not yet run to its end. RTL freeze is not declared.
-Figures are from commit `43e6af6` and the runs named beside them.
+(27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). The top is not
+routed. Top run 19's global route stage ran to its repair for the first time: 1,464 of overflow
+at the top of the blocked channel, setup repaired on global-route parasitics to -5.9 ps on 3
+endpoints, and then a hold repair facing 11,806 endpoints (worst -150.9 ps) that was too slow to
+finish and was stopped (`runs/rcc_top_grt_19.rst`). The stage now routes without repair
+(`377f447`), and run 19 was started again through detailed routing. Top run 20, in a trial build
+folder, buffers every bank output at its pin and builds the partition clock chains in SLVT
+(`5b58fd6`, `f771d08`): its tree brings all eight banks within 16.4 ps of the top's mean at both
+corners (bank 3 was 83 ps late in run 19), with setup at -33.4 ps and hold at FF at -39.7 ps
+after the tree stage (`runs/rcc_top_cts_20.rst`). RTL freeze is not declared. Figures are from
+commits `ac9f6c4` (top run 19 to its global route), `5b58fd6` (top run 20) and `43e6af6` (bank
+run 20), and the runs named beside them.
 
 ## Targets and results
 
@@ -37,18 +39,19 @@ Figures are from commit `43e6af6` and the runs named beside them.
 | Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
 | Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
-| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 18.5% placed, 16.7% after the tree | bank run 20, top run 19 |
-| Top placed at SS | slack at least 0 | -3.7 ps, 8 endpoints, a merge register into port 1's response (estimated wires; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 19, `runs/rcc_top_cts_19.rst` |
-| Top after the clock tree, before repair | slack at least 0 | -142.4 ps, 1,873 endpoints, clock gate enables at worst (run 17 on bank run 18's trial views: -143.3 ps, 1,790) | top run 19, `runs/rcc_top_cts_19.rst` |
-| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -43.3 ps on 36 endpoints (bank 6's region miss into the allocator), hold at FF -44.9 ps on 217 (placement parasitics; run 17 on bank run 18's trial views: -22.0 ps and -33.9 ps) | top run 19, `runs/rcc_top_cts_19.rst` |
+| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 18.1% placed and 16.6% after the tree (run 20; run 19: 18.5% and 16.7%) | bank run 20, top runs 19 and 20 |
+| Top placed at SS | slack at least 0 | -3.2 ps, 2 endpoints, a merge register into port 1's response (estimated wires; run 19: -3.7 ps, 8; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 20, `runs/rcc_top_cts_20.rst` |
+| Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top run 20, `runs/rcc_top_cts_20.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
-| Bank registers against the top's mean clock arrival | within 30 ps | bank 3 +83.2 ps at SS and +69.2 ps at FF, the other seven -4.6 to +9.8 ps, estimated from the bank views' clock tree paths (run 17 trial: -7.0 to +14.3 ps) | top run 19, tree stage, `runs/rcc_top_cts_19.rst` |
+| Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
 | Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `abeed9f` | sign-off's coverage check |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
-| Top global routing | no overflow | 1,342 to 1,346 of overflow after ten iterations in run 17's stage and two trials on its tree (run 13: 4,212 on 3,573 gcells), around the top of the blocked channel where bank 6's and 7's wires turn across the banks' corners; the stage has not yet run to its end | top run 17, `runs/rcc_top_grt_17.rst`, `runs/rcc_top_cts_19.rst` |
+| Top global routing | no overflow | 1,464 of overflow after ten iterations (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5 (run 17: 1,346) | top run 19, `runs/rcc_top_grt_19.rst` |
+| Top on global-route parasitics | slack at least 0, setup and hold | before repair, setup -786.8 ps on 1,721 endpoints (bank 6's fill inputs); after the stage's repair of the worst tenth -5.9 ps on 3; hold -150.9 ps on 11,806 endpoints within the 10 ps margin, not repaired | top run 19, `runs/rcc_top_grt_19.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -134,6 +137,16 @@ Closed:
 - Port registers against the mean clock arrival: after the tree, a clock gate whose port
   registers arrive early gets delay buffers at its clock pin (`flow/top/port_clocks.tcl`). In run
   14 every group stood within -17.3 to +27.0 ps of the mean (sign-off allows 50).
+- Bank registers against the top's mean (`5b58fd6`): each partition clock chain starts beside
+  its feed's driver, a chain that comes out more than 10 ps late is built again from a feed
+  chosen with its measured error, and the chains are SLVT BUFx12f, which a probe timed at 0.55
+  ps/um against 0.81 in RVT. In top run 20's tree all eight banks stood within -16.4 to +14.4 ps
+  of the top's mean at SS and FF (limit 30; run 19: bank 3 at +83.2 ps). The top's chain
+  procedures moved to `flow/top/partition_clocks.tcl` (`f771d08`); the bank's tree stage, run
+  again with the shortened `flow/common/clock.tcl`, wrote a byte-identical database.
+- Bank outputs buffered at the pin (`5b58fd6`, `flow/top/partition_buffers.tcl`): 4,014 outputs
+  whose loads lie more than 20 um away get a BUFx4f at the bank edge. Top run 20 placed at
+  -3.2 ps on 2 endpoints (run 19: -3.7 ps on 8).
 
 Open:
 
@@ -143,24 +156,31 @@ Open:
   bank from its floorplan.
 - The fix round's route stops once with DRT-1231 on a flop's SE pin of a net that it did not
   change, and routes again without that wire (17.6 minutes lost in run 20).
-- The top is not routed. Top run 19's tree on bank run 20's views left setup at -43.3 ps on 36
-  endpoints (bank 6's region miss `alc_miss_valid` into the allocator's miss entry, 10 cells,
-  the longest crossing of the floorplan) and hold at FF at -44.9 ps on 217. Bank 3's clock pin
-  came 83 ps late against the top's mean: the partition clock step chose a late feed point, and
-  its estimate of the pin's arrival was 117 ps short (`runs/rcc_top_cts_19.rst`). The global
-  route leaves about 1,340 of overflow after ten iterations, around the top of the blocked
-  channel where bank 6's egress and bank 7's request wires turn across the banks' corners. The
-  stage's incremental routes and antenna repair are changed so that it can end with that
-  overflow (`43e6af6`), but it has not yet run to its end, and detailed routing has not been
-  tried. The clock chain of banks 6 and 7 runs about 165 um on M7 between repeaters at the ends
-  of the blocked channel; its slew there is not yet read from a routed top.
+- The top is not routed. Top run 19's global route stage (`runs/rcc_top_grt_19.rst`) left
+  1,464 of overflow after ten iterations, nearly all horizontal at the top of the blocked channel
+  where bank 6's egress and bank 7's request wires turn across the corners of banks 4 and 5. On
+  global-route parasitics 1,721 endpoints failed setup before repair (worst -786.8 ps, bank 6's
+  fill inputs; -5.9 ps on 3 after the worst tenth was repaired), and 11,806 were within the 10 ps
+  hold margin (worst -150.9 ps) where the tree stage's placement parasitics had shown 217. That
+  rise is not explained yet. The stage's hold repair, rerouting each buffer's nets, was too slow
+  to finish, so the stage now routes without repair (`377f447`), and setup and hold wait for a
+  repair on extracted parasitics that the top does not have yet. Run 19 was started again from
+  its tree through detailed routing and the final stage; no detailed route of the top had ended
+  when this was written.
+- Top run 20 (trial build folder, tree stage only so far): setup -33.4 ps on 31 endpoints after
+  the tree stage, still bank 6's region miss into the allocator. Its pin buffer drives the whole
+  218 um crossing of bank 4 alone, and the signal then fans out to 42 entry registers 150 um
+  further on. A register at that crossing is an RTL change, which has not been made. Hold at FF
+  -39.7 ps on 144 endpoints, top registers behind gated branches against the ungated tree.
+- The clock chain of banks 6 and 7 runs about 165 um on M7 between repeaters at the ends of the
+  blocked channel; its slew there is not yet read from a routed top.
 - The fill race's release offsets in the bench were not swept again after the tap output
   register changed the request timing. The top's draw still catches 29 of 30 (its survivor in
   `rcc_bank_ingress` is bank 0's, where the race does not run).
 - With the registered egress grant (`a912c74`) one egress queue alone sends a READ every two
   cycles and a writeback every three; no bench figure measures that case.
 - Top run 8's placement ended at -474.9 ps with the same RTL as run 7 (-97.3 ps) and the new
-  constraints; we did not find which change moved the egress arbiter's queues. Run 9's RTL
+  constraints; which change moved the egress arbiter's queues was not found. Run 9's RTL
   change took those paths off the read pointers.
 - Mutant survivors that no legal input reaches, as the bench's author read the specification:
   the recall queue's write clock inverted (needs a read and a write of one row in a cycle, 32
