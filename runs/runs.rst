@@ -25,7 +25,7 @@ repeats run 17 in the main build folder. Run 19 adds input buffers after stitchi
 tree ran on bank run 20's views; its global route row gives setup after the stage's repair of
 the worst tenth and hold before its hold repair, both on global-route parasitics. Run 20, in a
 trial build folder, buffers the banks' outputs at their pins and builds the partition clock
-chains in SLVT. ``rcc_top_placed.png`` is run 18's.
+chains in SLVT. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
 
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
