@@ -17,11 +17,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # its layers derated into overflow). Antennas are checked after detailed routing.
 export SKIP_ANTENNA_REPAIR = 1
 
-# The stage's repair after global routing is skipped. In run 19 it found 1,721 setup endpoints
-# failing on global-route parasitics (worst -786.8 ps, at bank 6's fill inputs) and took the worst
-# tenth to -75.3 ps in 35 minutes; its hold repair then faced 11,806 endpoints (worst -150.9 ps)
-# at about 13 iterations a minute, each rerouting its nets, and was stopped after 20 minutes.
-# Setup and hold are to be repaired after detailed routing, on extracted parasitics.
+# The stage's repair after global routing is skipped. In run 19 its repair_design took 74 minutes
+# (945 slew violations, 1,066 buffers). Its setup repair found 1,721 endpoints failing on
+# global-route parasitics (worst -786.8 ps, at bank 6's fill inputs) and, in about half an hour,
+# left 3 failing by at most 5.9 ps. Its hold repair then faced 11,806 endpoints (worst -150.9 ps)
+# and, each buffer rerouting its nets, had made 260 iterations when it was stopped about half an
+# hour later. Setup and hold are to be repaired after detailed routing, on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
