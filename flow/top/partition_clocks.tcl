@@ -64,12 +64,7 @@ proc build_partition_clocks {record latencies master_name spacing rate} {
   # the top's mean at both corners, and aims at the average of the two.
   set step 0.0
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set means {}
-    foreach corner {slow fast} {
-      dict set means $corner [mean_clock_arrival clk $corner]
-    }
+    set means [top_clock_means]
     set added 0
     foreach chain $chains {
       lassign $chain name pin label
@@ -141,6 +136,18 @@ proc remove_partition_chain {block label} {
       odb::dbNet_destroy $net
     }
   }
+}
+
+# The top's mean register arrival of clk at SS and FF, in ps, on fresh
+# placement parasitics.
+proc top_clock_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
 }
 
 # The net of a buffer of the ungated register tree, within reach of the

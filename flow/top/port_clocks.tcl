@@ -6,6 +6,7 @@
 # gets delay buffers ahead of its clock pin, from the measured arrivals at both
 # corners, in up to three rounds. Late gates and ungated port registers are
 # only reported.
+# It uses clock_buffer and top_clock_means from partition_clocks.tcl.
 proc balance_port_gates {master_name ports limit} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -13,12 +14,7 @@ proc balance_port_gates {master_name ports limit} {
   set step 15.0
   set inserted {}
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set means {}
-    foreach corner {slow fast} {
-      dict set means $corner [mean_clock_arrival clk $corner]
-    }
+    set means [top_clock_means]
     set added 0
     dict for {gate registers} $gates {
       set offsets {}
