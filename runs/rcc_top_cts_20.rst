@@ -108,6 +108,34 @@ signal still runs 150 um to the allocator and fans out to 42 entry registers thr
 BUFx2 (108 ps). The hold misses at FF are top registers behind gated branches against the
 ungated register tree (the worst in the egress stage's queue heads), as in run 19.
 
+Global route
+------------
+
+The global route stage ran without its repair, as ``377f447`` sets, called directly in the trial
+folder because the tree stage's key had changed with ``f771d08`` (which does not change what the
+stage does). Pin access took 34 minutes and the route 33 minutes, on four threads beside other
+runs:
+
+====================================== ============== ==============
+Global route                           Run 19         Run 20
+====================================== ============== ==============
+overflow after ten iterations          1,464          1,326
+of it on M6 / M4 / M2                  925 / 236 /    864 / 240 /
+                                       248            184
+wire                                   3,699,277 um   3,669,006 um
+nets                                   172,602        174,091
+setup at SS, global-route parasitics,  -269.0 ps,     -545.6 ps,
+no repair (probe)                      2,180          2,042
+hold at FF, same                       -150.9 ps,     -81.0 ps,
+                                       8,101          3,942
+====================================== ============== ==============
+
+The worst setup endpoints of run 20 are again the fill inputs of banks 6 and 7
+(``fill_data[240]``), which the stage's repair_design and setup repair would take first; run 19's
+repair took its -786.8 ps to -5.9 ps. The worst hold path has the same cause as run 19's: the
+capture clock of ``u_fill_relay/relay_data[35]`` passes ``clkbuf_leaf_6_u_fill_relay/load_clk``
+at 162.1 ps on a detoured trunk net (``rcc_top_grt_19.rst``).
+
 The trial build folder and the bank
 -----------------------------------
 

@@ -48,14 +48,52 @@ The stage then repaired on global-route parasitics:
   stage was stopped, with no database written.
 
 After the tree stage, on placement parasitics, hold at FF had failed on 217 endpoints by at most
-44.9 ps. The rise to 11,806 endpoints on global-route parasitics has not been explained yet; the
-clock nets' global routes are the first suspect, since top-internal register pairs of the merge
-queues fail too.
+44.9 ps.
+
+The stage without repair, and the cause of the hold misses
+-----------------------------------------------------------
+
+With ``377f447`` the stage ran again on run 19's tree (pin access 34 minutes, route 31 minutes)
+and gave the same route: 1,464 of overflow. A probe read its database in OpenSTA with the
+global routes that it holds (``estimate_parasitics -global_routing``, no repair made):
+
+====================================== =================================================
+setup at SS                            2,180 endpoints failing, worst -269.0 ps at
+                                       ``u_bank6/fill_data[78]``, then the same inputs of
+                                       bank 7
+hold at FF                             8,101 endpoints failing, worst -150.9 ps at
+                                       ``egr_in_message[429]``
+hold at SS                             904 endpoints failing
+====================================== =================================================
+
+The worst hold path is bank 1's egress data into its landing register on the spine. Launch
+reaches bank 1's clock pin at 312.3 ps at FF; the capture clock reaches the landing register at
+678.6 ps. On the same database with placement parasitics the path met hold by 13.4 ps. The
+difference is in the trunk of
+the top's register tree: ``clkbuf_leaf_28_clk/Y`` at 171.8 ps, and ``clkbuf_1_0_1_clk/Y`` at 64.6
+ps, where the same buffers take 15 to 20 ps with no wire. Their input nets were routed far
+around their pins:
+
+====================== ====== ======== ================================
+Net                    Pins   HPWL     Global route length
+====================== ====== ======== ================================
+``clknet_1_0_0_clk``   2      47.2 um  197 um (M4 104, M5 93)
+``clknet_2_0_0_clk``   4      160.1 um 435 um (M4 225, M5 167, M6 32,
+                                       M7 10)
+``clknet_0_clk``       4      44.6 um  46 um (M4), with its non-default
+                                       rule
+====================== ====== ======== ================================
+
+So the clock tree's own nets detour through the congested spine (the clock may use M4 to M7
+only), and the tree's skew on global routes is far from the tree stage's estimate. Detailed
+routing follows these routes, so run 19's routed top will carry the same skew. Keeping the
+trunk nets short (routing the clock first, a non-default rule or a layer range of their own for
+the trunk, or room held for them in the spine) has not been tried.
 
 Change
 ------
 
 ``route.mk`` now sets ``SKIP_INCREMENTAL_REPAIR = 1`` (``377f447``): the stage routes only, and
 setup and hold are to be repaired after detailed routing on extracted parasitics. ``make
-top-final`` was started on run 19 with it; its global route, detailed route and final stage had
-not ended when this record was written.
+top-final`` was started on run 19 with it at 08:50; its detailed route (eight threads) was still
+in its pin access when this record was written, and the final stage and sign-off had not run.

@@ -23,7 +23,9 @@ response rework of ``abeed9f``, and run 15 rebuilt it from an empty build folder
 figures, as did run 16. Run 17 blocks the channel between the west arm's columns, and run 18
 repeats run 17 in the main build folder. Run 19 adds input buffers after stitching, and its
 tree ran on bank run 20's views; its global route row gives setup after the stage's repair of
-the worst tenth and hold before its hold repair, both on global-route parasitics. Run 20, in a
+the worst tenth and hold before its hold repair, both on global-route parasitics; its second
+global route row and run 20's are read by a probe from the stage's database with no repair made.
+Run 20, in a
 trial build folder, buffers the banks' outputs at their pins and builds the partition clock
 chains in SLVT. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
 
@@ -137,9 +139,13 @@ rcc_top 19  placed, input      -3.7      -13.3  +5.2   n/a       148,868  n/a  2
             global route,      -5.9      n/a    -150.9 1,464                              rcc_top_grt_19.rst
             stage stopped in                           (M6 925)
             hold repair
+            global route, no   -269.0    n/a    -150.9 1,464    167,273
+            repair (probe)
 rcc_top 20  placed, bank       -3.2      -6.2   +5.2   n/a       152,266  n/a  295,897    rcc_top_cts_20.rst
             outputs buffered             ps
             tree stage, SLVT   -33.4     -0.66  -39.7            168,771
             partition chains             ns
+            global route, no   -545.6    n/a    -81.0  1,326                              rcc_top_cts_20.rst
+            repair (probe)                             (M6 864)
 =========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
 

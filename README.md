@@ -50,7 +50,7 @@ run 20), and the runs named beside them.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
-| Top global routing | no overflow | 1,464 of overflow after ten iterations (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5 (run 17: 1,346) | top run 19, `runs/rcc_top_grt_19.rst` |
+| Top global routing | no overflow | 1,326 of overflow after ten iterations in run 20 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5 (run 17: 1,346) | top runs 19 and 20, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_cts_20.rst` |
 | Top on global-route parasitics | slack at least 0, setup and hold | before repair, setup -786.8 ps on 1,721 endpoints (bank 6's fill inputs); after the stage's repair of the worst tenth -5.9 ps on 3; hold -150.9 ps on 11,806 endpoints within the 10 ps margin, not repaired | top run 19, `runs/rcc_top_grt_19.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
@@ -161,8 +161,11 @@ Open:
   where bank 6's egress and bank 7's request wires turn across the corners of banks 4 and 5. On
   global-route parasitics 1,721 endpoints failed setup before repair (worst -786.8 ps, bank 6's
   fill inputs; -5.9 ps on 3 after the worst tenth was repaired), and 11,806 were within the 10 ps
-  hold margin (worst -150.9 ps) where the tree stage's placement parasitics had shown 217. That
-  rise is not explained yet. The stage's hold repair, rerouting each buffer's nets, was too slow
+  hold margin (worst -150.9 ps) where the tree stage's placement parasitics had shown 217. The
+  cause is in the clock tree's own global routes: trunk nets of the top's register tree detour
+  through the congested spine (`clknet_1_0_0_clk`: two pins 47 um apart, 197 um of route), and the
+  worst hold path loses 164 ps against placement parasitics. No cure has been tried yet. The stage's hold
+  repair, rerouting each buffer's nets, was too slow
   to finish, so the stage now routes without repair (`377f447`), and setup and hold wait for a
   repair on extracted parasitics that the top does not have yet. Run 19 was started again from
   its tree through detailed routing and the final stage; no detailed route of the top had ended
