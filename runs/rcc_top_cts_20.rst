@@ -2,8 +2,8 @@ rcc_top run 20: bank outputs buffered at the pin, SLVT partition clock chains
 =============================================================================
 
 Run 20 is run 19's RTL, netlist and floorplan (the same synthesized netlist but for the source
-paths in its attributes) in a trial build folder, with the flow changes of ``5b58fd6`` and
-``f771d08``. Its tree stage ran twice: first with the partition clock chains in RVT, then in SLVT.
+paths in its attributes) in a trial build folder, with the flow changes of ``b76023c`` and
+``c9907a7``. Its tree stage ran twice: first with the partition clock chains in RVT, then in SLVT.
 The placement was not run again for the second tree: the only input that had changed for it,
 ``flow/common/clock.tcl``, held the partition clock procedures, of which placement uses only
 ``outside_point``, which did not change.
@@ -112,7 +112,7 @@ Global route
 ------------
 
 The global route stage ran without its repair, as ``377f447`` sets, called directly in the trial
-folder because the tree stage's key had changed with ``f771d08`` (which does not change what the
+folder because the tree stage's key had changed with ``c9907a7`` (which does not change what the
 stage does). Pin access took 34 minutes and the route 33 minutes, on four threads beside other
 runs:
 
@@ -147,4 +147,4 @@ it was stopped. The bank's tree database it wrote was byte for byte the one befo
 e3746e92), ``routed.odb`` and the later stages' files were untouched, and the tree and route
 stamps were written again from the main checkout's inputs, after which every bank stage there
 checked current. The trial's later runs were given ``TOP_BANK_ROUTED`` and ``TOP_BANK_FINAL``
-empty, and ``f771d08`` took the top's procedures out of the bank's inputs.
+empty, and ``c9907a7`` took the top's procedures out of the bank's inputs.

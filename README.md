@@ -18,10 +18,10 @@ endpoints, and then a hold repair facing 11,806 endpoints (worst -150.9 ps) that
 finish and was stopped (`runs/rcc_top_grt_19.rst`). The stage now routes without repair
 (`377f447`), and run 19 was started again through detailed routing. Top run 20, in a trial build
 folder, buffers every bank output at its pin and builds the partition clock chains in SLVT
-(`5b58fd6`, `f771d08`): its tree brings all eight banks within 16.4 ps of the top's mean at both
+(`b76023c`, `c9907a7`): its tree brings all eight banks within 16.4 ps of the top's mean at both
 corners (bank 3 was 83 ps late in run 19), with setup at -33.4 ps and hold at FF at -39.7 ps
 after the tree stage (`runs/rcc_top_cts_20.rst`). RTL freeze is not declared. Figures are from
-commits `ac9f6c4` (top run 19 to its global route), `5b58fd6` (top run 20) and `43e6af6` (bank
+commits `ac9f6c4` (top run 19 to its global route), `b76023c` (top run 20) and `43e6af6` (bank
 run 20), and the runs named beside them.
 
 ## Targets and results
@@ -137,14 +137,14 @@ Closed:
 - Port registers against the mean clock arrival: after the tree, a clock gate whose port
   registers arrive early gets delay buffers at its clock pin (`flow/top/port_clocks.tcl`). In run
   14 every group stood within -17.3 to +27.0 ps of the mean (sign-off allows 50).
-- Bank registers against the top's mean (`5b58fd6`): each partition clock chain starts beside
+- Bank registers against the top's mean (`b76023c`): each partition clock chain starts beside
   its feed's driver, a chain that comes out more than 10 ps late is built again from a feed
   chosen with its measured error, and the chains are SLVT BUFx12f, which a probe timed at 0.55
   ps/um against 0.81 in RVT. In top run 20's tree all eight banks stood within -16.4 to +14.4 ps
   of the top's mean at SS and FF (limit 30; run 19: bank 3 at +83.2 ps). The top's chain
-  procedures moved to `flow/top/partition_clocks.tcl` (`f771d08`); the bank's tree stage, run
+  procedures moved to `flow/top/partition_clocks.tcl` (`c9907a7`); the bank's tree stage, run
   again with the shortened `flow/common/clock.tcl`, wrote a byte-identical database.
-- Bank outputs buffered at the pin (`5b58fd6`, `flow/top/partition_buffers.tcl`): 4,014 outputs
+- Bank outputs buffered at the pin (`b76023c`, `flow/top/partition_buffers.tcl`): 4,014 outputs
   whose loads lie more than 20 um away get a BUFx4f at the bank edge. Top run 20 placed at
   -3.2 ps on 2 endpoints (run 19: -3.7 ps on 8).
 
