@@ -20,9 +20,12 @@ finish and was stopped (`runs/rcc_top_grt_19.rst`). The stage now routes without
 folder, buffers every bank output at its pin and builds the partition clock chains in SLVT
 (`b76023c`, `c9907a7`): its tree brings all eight banks within 16.4 ps of the top's mean at both
 corners (bank 3 was 83 ps late in run 19), with setup at -33.4 ps and hold at FF at -39.7 ps
-after the tree stage (`runs/rcc_top_cts_20.rst`). RTL freeze is not declared. Figures are from
-commits `ac9f6c4` (top run 19 to its global route), `b76023c` (top run 20) and `43e6af6` (bank
-run 20), and the runs named beside them.
+after the tree stage (`runs/rcc_top_cts_20.rst`). On global-route parasitics both runs miss hold
+widely because the top's clock trunk nets detour through the congested spine. RTL freeze is not
+declared: bank 6's region miss into the allocator may need a register at the crossing. Figures
+are from commits `ac9f6c4` (top run 19's tree and first global route stage), `377f447` (its
+global route without repair), `b76023c` (top run 20) and `43e6af6` (bank run 20), and the runs
+named beside them.
 
 ## Targets and results
 
