@@ -84,11 +84,19 @@ Net                    Pins   HPWL     Global route length
                                        rule
 ====================== ====== ======== ================================
 
-So the clock tree's own nets detour through the congested spine (the clock may use M4 to M7
-only), and the tree's skew on global routes is far from the tree stage's estimate. Detailed
+The detours are not a few nets. Over all 3,253 clock nets of two or more pins, run 19's global
+routes hold 285,075 um of guides against 105,097 um of half-perimeter wire, and 2,144 nets have
+more than twice their half perimeter plus 20 um; run 20 is the same (3,250 nets, 284,668 against
+105,272 um, 2,142 nets). Two-pin nets of the partition clock chains are among the worst
+(``u_bank0_clk_0``: 91.7 um between its repeaters, 300.4 um of route in run 19). The guide
+lengths count each guide box once along its longer side, so boxes that overlap at vias count
+twice; the two-pin nets show the detours all the same. So the clock tree's own nets detour
+through the congested spine (the clock may use M4 to M7 only), and the tree's skew on global
+routes is far from the tree stage's estimate. Detailed
 routing follows these routes, so run 19's routed top will carry the same skew. Keeping the
 trunk nets short (routing the clock first, a non-default rule or a layer range of their own for
-the trunk, or room held for them in the spine) has not been tried.
+the trunk, or room held for them in the spine) has not been tried. A probe of run 20's global route
+with the clock held to M5 to M7 was started; it had not ended when this record was written.
 
 Change
 ------

@@ -165,9 +165,10 @@ Open:
   global-route parasitics 1,721 endpoints failed setup before repair (worst -786.8 ps, bank 6's
   fill inputs; -5.9 ps on 3 after the worst tenth was repaired), and 11,806 were within the 10 ps
   hold margin (worst -150.9 ps) where the tree stage's placement parasitics had shown 217. The
-  cause is in the clock tree's own global routes: trunk nets of the top's register tree detour
-  through the congested spine (`clknet_1_0_0_clk`: two pins 47 um apart, 197 um of route), and the
-  worst hold path loses 164 ps against placement parasitics. No cure has been tried yet. The stage's hold
+  cause is in the clock tree's own global routes: about two thirds of the top's 3,250 clock nets
+  are routed more than twice their half perimeter (`clknet_1_0_0_clk`: two pins 47 um apart,
+  197 um of route), and the worst hold path loses 164 ps against placement parasitics. No cure
+  has been tried yet. The stage's hold
   repair, rerouting each buffer's nets, was too slow
   to finish, so the stage now routes without repair (`377f447`), and setup and hold wait for a
   repair on extracted parasitics that the top does not have yet. Run 19 was started again from
