@@ -96,12 +96,16 @@ routes is far from the tree stage's estimate. Detailed
 routing follows these routes, so run 19's routed top will carry the same skew. Keeping the
 trunk nets short (routing the clock first, a non-default rule or a layer range of their own for
 the trunk, or room held for them in the spine) has not been tried. A probe of run 20's global route
-with the clock held to M5 to M7 was started; it had not ended when this record was written.
+with the clock held to M5 to M7 was started 70 minutes before the session's end, which stops
+every run, and gave no result.
 
 Change
 ------
 
 ``route.mk`` now sets ``SKIP_INCREMENTAL_REPAIR = 1`` (``377f447``): the stage routes only, and
 setup and hold are to be repaired after detailed routing on extracted parasitics. ``make
-top-final`` was started on run 19 with it at 08:50; its detailed route (eight threads) was still
-in its pin access when this record was written, and the final stage and sign-off had not run.
+top-final`` was started on run 19 with it. Its detailed route, on eight threads, spent about 20
+minutes in pin access, and its first iteration reported 9,846 violations at 10% and 22,065 at
+20% of its work, 17 minutes in. At that pace the first iteration alone takes over an hour.
+The session's end stopped the route with no database written, so the final stage and
+sign-off did not run.

@@ -16,7 +16,7 @@ routed. Top run 19's global route stage ran to its repair for the first time: 1,
 at the top of the blocked channel, setup repaired on global-route parasitics to -5.9 ps on 3
 endpoints, and then a hold repair facing 11,806 endpoints (worst -150.9 ps) that was too slow to
 finish and was stopped (`runs/rcc_top_grt_19.rst`). The stage now routes without repair
-(`377f447`), and run 19 was started again through detailed routing. Top run 20, in a trial build
+(`377f447`); run 19's detailed route was started on it and did not end. Top run 20, in a trial build
 folder, buffers every bank output at its pin and builds the partition clock chains in SLVT
 (`b76023c`, `c9907a7`): its tree brings all eight banks within 16.4 ps of the top's mean at both
 corners (bank 3 was 83 ps late in run 19), with setup at -33.4 ps and hold at FF at -39.7 ps
@@ -172,8 +172,8 @@ Open:
   repair, rerouting each buffer's nets, was too slow
   to finish, so the stage now routes without repair (`377f447`), and setup and hold wait for a
   repair on extracted parasitics that the top does not have yet. Run 19 was started again from
-  its tree through detailed routing and the final stage; no detailed route of the top had ended
-  when this was written.
+  its tree into detailed routing. Its first iteration reported 22,065 violations at 20% of its
+  work, and the session's end stopped it with no database written.
 - Top run 20 (trial build folder, tree stage only so far): setup -33.4 ps on 31 endpoints after
   the tree stage, still bank 6's region miss into the allocator. Its pin buffer drives the whole
   218 um crossing of bank 4 alone, and the signal then fans out to 42 entry registers 150 um
