@@ -36,3 +36,14 @@ if { [info commands ::top_global_route] eq "" } {
     uplevel 1 [list ::top_global_route {*}$args]
   }
 }
+
+# SETUP ONLY
+# The stage's timing repair takes setup alone. Hold waits for extracted parasitics after detailed
+# routing: on global routes each hold buffer reroutes its nets, and run 19's hold repair had not
+# ended after half an hour on 11,806 endpoints.
+if { [info commands ::top_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::top_repair_timing_helper
+  proc ::repair_timing_helper { args } {
+    uplevel 1 [list ::top_repair_timing_helper -setup {*}$args]
+  }
+}

@@ -17,13 +17,18 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # its layers derated into overflow). Antennas are checked after detailed routing.
 export SKIP_ANTENNA_REPAIR = 1
 
-# The stage's repair after global routing is skipped. In run 19 its repair_design took 74 minutes
-# (945 slew violations, 1,066 buffers). Its setup repair found 1,721 endpoints failing on
-# global-route parasitics (worst -786.8 ps, at bank 6's fill inputs) and, in about half an hour,
-# left 3 failing by at most 5.9 ps. Its hold repair then faced 11,806 endpoints (worst -150.9 ps)
+# The stage repairs slew, capacitance and setup on global-route parasitics, and leaves hold to the
+# repair on extracted parasitics after detailed routing (pre_global_route.tcl). In run 19 the
+# stage's repair_design took 74 minutes (945 slew violations, 1,066 buffers) and its setup repair
+# of the worst tenth took setup from -786.8 ps on 1,721 endpoints (bank 6's fill inputs) to -5.9
+# ps on 3 in about half an hour. Its hold repair then faced 11,806 endpoints (worst -150.9 ps)
 # and, each buffer rerouting its nets, had made 260 iterations when it was stopped about half an
-# hour later. Setup and hold are to be repaired after detailed routing, on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# hour later. Without any repair (run 20) a fill input of bank 6 read -544.9 ps on global routes:
+# its net ran 844 um, 585 of them on M2 and M3, behind a single BUFx5. On run 20's tree this stage
+# took 2 hours 3 minutes on four threads: repair_design 35 minutes (848 slew violations, 768
+# buffers), setup repair 25 minutes; 2,017 endpoints failed setup before it and 97 after it
+# (worst -378.7 ps, bank 6's and 7's fill inputs), and hold at FF failed on 3,912 (-84.5 ps).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of
