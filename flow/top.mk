@@ -51,7 +51,7 @@ define top_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bank-views top-clean FORCE_TOP
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route-passes top-route top-final top-bank-views top-clean FORCE_TOP
 
 # PARTITION VIEWS
 # The abstract of the bank's placed database (bank.mk), written one corner a session from a copy
@@ -159,8 +159,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.key
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
-# Global and detailed routing are stages of their own, so that a stopped detailed route starts
-# again from the global routes.
+# Global routing and each pass of detailed routing are stages of their own, so that a stopped
+# detailed route starts again from the last pass written.
 $(TOP_STAMPS)/grt.key: FORCE_TOP $(TOP_RESULTS)/4_cts.odb
 	$(call top_key,$(TOP_STAMPS)/cts.key $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/pre_global_route.tcl \
 	  $(TOP_FLOW_DIR)/off_banks.tcl,$(TOP_DONT_USE) $(TOP_LATE_REPAIR))
@@ -168,12 +168,53 @@ $(TOP_STAMPS)/grt.key: FORCE_TOP $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.key
 	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LATE_REPAIR) do-5_1_grt
 
-$(TOP_STAMPS)/route.key: FORCE_TOP $(TOP_RESULTS)/5_1_grt.odb
-	$(call top_key,$(TOP_STAMPS)/grt.key $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/pre_detail_route.tcl,$(TOP_DONT_USE) $(TOP_ROUTE_CORES))
+# ROUTE PASSES
+# The detailed route runs in passes, each an OpenROAD session of its own that writes its
+# database with whatever violations are left (route_pass.tcl), because the whole route of the top
+# takes longer than the runs of one working session can hold. Pass 1 gives the router its first
+# iteration from the global routes; each later pass gives it more iterations on the wires of the
+# pass before. A pass whose input has no violation left copies it. The last pass's database goes
+# on to fill. A pass's key holds the key before it, so added passes leave earlier ones current.
+TOP_ROUTE_PASSES     = 1 2 3 4 5 6
+TOP_ROUTE_ITERATIONS = 1 3 3 3 3 3
+TOP_ROUTE_LAST       = $(lastword $(TOP_ROUTE_PASSES))
+TOP_ROUTE_LOGS       = $(TOP_BUILD)/orfs/logs/asap7/rcc_top/base
+TOP_ROUTE_REPORTS    = $(TOP_BUILD)/orfs/reports/asap7/rcc_top/base
+top_route_input      = $(if $(filter 1,$(1)),$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_2_route_pass$(2).odb)
+top_route_before     = $(if $(filter 1,$(1)),$(TOP_STAMPS)/grt.key,$(TOP_STAMPS)/route_pass$(2).key)
+
+# $(1) pass, $(2) the pass before, $(3) its iterations
+define top_route_pass
+$(TOP_STAMPS)/route_pass$(1).key: FORCE_TOP $(call top_route_input,$(1),$(2))
+	$$(call top_key,$(call top_route_before,$(1),$(2)) $(TOP_FLOW_DIR)/route_pass.tcl \
+	  $(TOP_FLOW_DIR)/pre_detail_route.tcl,$(TOP_ROUTE_CORES) $(3))
+
+$(TOP_RESULTS)/5_2_route_pass$(1).odb: $(TOP_STAMPS)/route_pass$(1).key
+	mkdir -p $(TOP_ROUTE_LOGS) $(TOP_ROUTE_REPORTS)
+	if [ "$(1)" != 1 ] && [ "$$$$(cat $(TOP_RESULTS)/5_2_route_pass$(2).violations)" = 0 ]; then \
+	  cp $(TOP_RESULTS)/5_2_route_pass$(2).odb $$@.new && echo 0 > $(TOP_RESULTS)/5_2_route_pass$(1).violations; \
+	else \
+	  ROUTE_PASS_INPUT=$(call top_route_input,$(1),$(2)) ROUTE_PASS_OUTPUT=$$@.new ROUTE_PASS_ITERATIONS=$(3) \
+	  ROUTE_PASS_REPORT=$(TOP_ROUTE_REPORTS)/5_2_route_pass$(1)_drc.rpt \
+	  ROUTE_PASS_COUNT=$(TOP_RESULTS)/5_2_route_pass$(1).violations \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -no_splash -exit -threads $(TOP_ROUTE_CORES) $(TOP_FLOW_DIR)/route_pass.tcl \
+	    > $(TOP_ROUTE_LOGS)/5_2_route_pass$(1).log 2>&1 \
+	  || { tail -20 $(TOP_ROUTE_LOGS)/5_2_route_pass$(1).log; exit 1; }; \
+	fi
+	mv -f $$@.new $$@
+	@echo "route pass $(1): $$$$(cat $(TOP_RESULTS)/5_2_route_pass$(1).violations) violations left"
+endef
+$(foreach pass,$(TOP_ROUTE_PASSES),$(eval $(call top_route_pass,$(pass),$(word $(pass),0 $(TOP_ROUTE_PASSES)),$(word $(pass),$(TOP_ROUTE_ITERATIONS)))))
+
+top-route-passes: $(TOP_RESULTS)/5_2_route_pass$(TOP_ROUTE_LAST).odb
+
+$(TOP_STAMPS)/route.key: FORCE_TOP $(TOP_RESULTS)/5_2_route_pass$(TOP_ROUTE_LAST).odb
+	$(call top_key,$(TOP_STAMPS)/route_pass$(TOP_ROUTE_LAST).key $(TOP_FLOW_DIR)/route.mk,$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.key
-	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(TOP_ROUTE_CORES) \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_2_route_pass$(TOP_ROUTE_LAST).odb $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
