@@ -4,7 +4,9 @@
 # 20's global routes the router's first iteration took 1 hour 48 minutes on eight threads and left
 # 95,449 violations (runs/rcc_top_grt_21.rst). So the route runs in passes, each a session of
 # its own that ends after ROUTE_PASS_ITERATIONS iterations and always writes its database, with
-# its violations. The first pass starts from the global routes; each later pass reads the one
+# its violations. The router's -droute_end_iter names its last iteration, counted from 0 (given
+# 1, run 21's first pass went on into a second iteration), so a pass of N iterations gives it N - 1.
+# The first pass starts from the global routes; each later pass reads the one
 # before it, whose wires the router keeps and repairs, so a stopped pass costs only itself.
 #
 # Environment: ROUTE_PASS_INPUT, ROUTE_PASS_OUTPUT (databases), ROUTE_PASS_ITERATIONS,
@@ -23,7 +25,7 @@ source [file join [file dirname [info script]] pre_detail_route.tcl]
 
 file delete $::env(ROUTE_PASS_REPORT) $::env(ROUTE_PASS_COUNT)
 detailed_route -output_drc $::env(ROUTE_PASS_REPORT) \
-  -droute_end_iter $::env(ROUTE_PASS_ITERATIONS) \
+  -droute_end_iter [expr { $::env(ROUTE_PASS_ITERATIONS) - 1 }] \
   -verbose 1 -drc_report_iter_step 5
 
 # The router writes its report after its last iteration. A missing report is an error, never
