@@ -134,7 +134,9 @@ The worst setup endpoints of run 20 are again the fill inputs of banks 6 and 7
 (``fill_data[240]``), which the stage's repair_design and setup repair would take first; run 19's
 repair took its -786.8 ps to -5.9 ps. The worst hold path has the same cause as run 19's: the
 capture clock of ``u_fill_relay/relay_data[35]`` passes ``clkbuf_leaf_6_u_fill_relay/load_clk``
-at 162.1 ps on a detoured trunk net (``rcc_top_grt_19.rst``).
+at 162.1 ps on a detoured trunk net (``rcc_top_grt_19.rst``). That reading was wrong: the 162.1
+ps is mostly the wire of the net before that buffer, an upper net of the gated subtree that runs
+about twice its placement estimate; ``rcc_top_grt_21.rst`` has the correction.
 
 The trial build folder and the bank
 -----------------------------------

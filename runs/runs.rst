@@ -27,125 +27,140 @@ the worst tenth and hold before its hold repair, both on global-route parasitics
 global route row and run 20's are read by a probe from the stage's database with no repair made.
 Run 20, in a
 trial build folder, buffers the banks' outputs at their pins and builds the partition clock
-chains in SLVT. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
+chains in SLVT; its detailed route row counts the router's violations after its first
+iteration. Run 21 is run 20 rebuilt in the main build folder, with byte-identical placement and
+tree databases, and the global route stage's setup repair of ``971a0bc``; its global route row
+is read by a probe from the stage's database. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
 
-=========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
-Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC  Area (um2) Record
-=========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
-rcc_bank 1  detailed placement n/a       n/a    n/a    n/a       41,905   n/a  n/a        rcc_bank_place_1.rst
+=========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
+Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC    Area (um2) Record
+=========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
+rcc_bank 1  detailed placement n/a       n/a    n/a    n/a       41,905   n/a    n/a        rcc_bank_place_1.rst
             (stopped)
-rcc_bank 2  placed             +2.0      0      -7.8   n/a       42,607   n/a  n/a        rcc_bank_place_2.rst
-rcc_bank 3  placed             +17.1     0      -10.5  n/a       42,102   n/a  25,264     rcc_bank_place_3.rst
-rcc_bank 4  placed, tree trial +10.5     0      -6.2   n/a       35,641   n/a  23,393     rcc_bank_cts_4.rst
+rcc_bank 2  placed             +2.0      0      -7.8   n/a       42,607   n/a    n/a        rcc_bank_place_2.rst
+rcc_bank 3  placed             +17.1     0      -10.5  n/a       42,102   n/a    25,264     rcc_bank_place_3.rst
+rcc_bank 4  placed, tree trial +10.5     0      -6.2   n/a       35,641   n/a    23,393     rcc_bank_cts_4.rst
             stopped
-rcc_bank 5  placed, tree       +19.6     0      0.0    n/a       35,096   n/a  23,256     rcc_bank_cts_5.rst
+rcc_bank 5  placed, tree       +19.6     0      0.0    n/a       35,096   n/a    23,256     rcc_bank_cts_5.rst
             failed
-rcc_bank 6  clock tree         +16.4     0      -0.1   n/a       35,115   n/a  23,256     rcc_bank_cts_6.rst
+rcc_bank 6  clock tree         +16.4     0      -0.1   n/a       35,115   n/a    23,256     rcc_bank_cts_6.rst
             (placed figures)
-rcc_bank 7  placed             +15.4     0      -0.1   0.099     35,043   n/a  23,254     rcc_bank_place_7.rst
-rcc_bank 9  placed, M5 straps   +6.0      0      -0.1   0.099     35,068   n/a  23,254     rcc_bank_place_9.rst
+rcc_bank 7  placed             +15.4     0      -0.1   0.099     35,043   n/a    23,254     rcc_bank_place_7.rst
+rcc_bank 9  placed, M5 straps   +6.0      0      -0.1   0.099     35,068   n/a    23,254     rcc_bank_place_9.rst
             at 2.7 um
-rcc_bank 10 placed             +45.5     0      -0.1   n/a       34,994   n/a  23,254     rcc_bank_route_10.rst
+rcc_bank 10 placed             +45.5     0      -0.1   n/a       34,994   n/a    23,254     rcc_bank_route_10.rst
             tree               -7.9      -22.4  -20.5            41,486
             detailed route
             stopped
-rcc_bank 11 placed             +39.7     0      -0.1   n/a       34,926   n/a  23,254     rcc_bank_signoff_11.rst
+rcc_bank 11 placed             +39.7     0      -0.1   n/a       34,926   n/a    23,254     rcc_bank_signoff_11.rst
             tree               -11.0     -16.2  -4.6             41,496
             routed                                                        0
-rcc_bank 12 placed             +38.8     0      -0.1   n/a       35,393   n/a  23,254     rcc_bank_signoff_11.rst
+rcc_bank 12 placed             +38.8     0      -0.1   n/a       35,393   n/a    23,254     rcc_bank_signoff_11.rst
             tree               -12.4     -23.0  +1.2             42,088
-rcc_bank 13 placed             +18.8     0      -0.1   n/a       35,395   n/a  23,254     rcc_bank_signoff_13.rst
+rcc_bank 13 placed             +18.8     0      -0.1   n/a       35,395   n/a    23,254     rcc_bank_signoff_13.rst
             tree               +1.2      0      +6.8             40,637
             routed                                                        0
-rcc_bank 14 placed             +18.8     0      -0.1   n/a       35,395   n/a  23,254     rcc_bank_signoff_14.rst
+rcc_bank 14 placed             +18.8     0      -0.1   n/a       35,395   n/a    23,254     rcc_bank_signoff_14.rst
             tree               +1.2      0      +6.8             40,637
             routed                                                        0
-            ECO trial on a     +10.6     0      +2.0                      0               rcc_bank_eco_14.rst
+            ECO trial on a     +10.6     0      +2.0                      0                 rcc_bank_eco_14.rst
             copy (sign-off)
-rcc_bank 15 placed             +20.9     0      -0.2   n/a       35,349   n/a  23,254     rcc_bank_eco_15.rst
+rcc_bank 15 placed             +20.9     0      -0.2   n/a       35,349   n/a    23,254     rcc_bank_eco_15.rst
             tree               -4.9      -7.4   -6.2             40,797
                                          ps
             routed, before     -59.2                                      0
             the ECO
             ECO route stopped                                             1
-rcc_bank 16 ECO, two reroutes                                             1               rcc_bank_eco_17.rst
+rcc_bank 16 ECO, two reroutes                                             1                 rcc_bank_eco_17.rst
             of the fault
-rcc_bank 17 placed             +20.9     0      -0.2   n/a       35,349   n/a  23,254     rcc_bank_eco_17.rst
+rcc_bank 17 placed             +20.9     0      -0.2   n/a       35,349   n/a    23,254     rcc_bank_eco_17.rst
             tree               -4.9      -7.4   -6.2
                                          ps
             routed, before     -59.2                                      0
             the ECO
             ECO, cell move                                                1
-rcc_bank 18 placed             +20.9     0      -0.2   n/a       35,349   n/a  23,254     rcc_bank_eco_18.rst
+rcc_bank 18 placed             +20.9     0      -0.2   n/a       35,349   n/a    23,254     rcc_bank_eco_18.rst
             routed, before     -59.2                                      0
             the ECO
             ECO, obstruction                                              1
             round stopped
-rcc_bank 19 ECO routed from    -36.1     -0.04  +3.9                      0               rcc_bank_eco_19.rst
+rcc_bank 19 ECO routed from    -36.1     -0.04  +3.9                      0                 rcc_bank_eco_19.rst
             scratch                      ns
             sign-off           -39.1     -0.05  +3.9                      0
                                          ns
-rcc_bank 20 ECO fix round      +17.3     0      +3.9                      0               rcc_bank_eco_20.rst
+rcc_bank 20 ECO fix round      +17.3     0      +3.9                      0                 rcc_bank_eco_20.rst
             sign-off           +16.2     0      +3.9                      0
-rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a  281,381    none
+rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a    281,381    none
                                -550                              (synth)
-rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a  281,381    rcc_top_place_6.rst
+rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a    281,381    rcc_top_place_6.rst
             stopped            before                            (synth)
                                repair
-rcc_top 7   placed             -97.3     -15.2  -8.3   n/a       128,973  n/a  281,381    rcc_top_cts_7.rst
+rcc_top 7   placed             -97.3     -15.2  -8.3   n/a       128,973  n/a    281,381    rcc_top_cts_7.rst
             tree stopped                 ns
-rcc_top 8   placed             -474.9    -546.2 +2.1   n/a       133,004  n/a  281,381    rcc_top_place_8.rst
+rcc_top 8   placed             -474.9    -546.2 +2.1   n/a       133,004  n/a    281,381    rcc_top_place_8.rst
                                          ns
-rcc_top 9   placed             -65.7     -29.8  -8.1   n/a       132,346  n/a  281,381    rcc_top_place_9.rst
+rcc_top 9   placed             -65.7     -29.8  -8.1   n/a       132,346  n/a    281,381    rcc_top_place_9.rst
                                          ns
-rcc_top 10  placed             -39.7     -15.8  -8.7   n/a       136,752  n/a  281,381    rcc_top_place_10.rst
+rcc_top 10  placed             -39.7     -15.8  -8.7   n/a       136,752  n/a    281,381    rcc_top_place_10.rst
                                          ns
-rcc_top 11  placed             -46.0     -16.0  -8.1   n/a       137,152  n/a  281,381    rcc_top_place_11.rst
+rcc_top 11  placed             -46.0     -16.0  -8.1   n/a       137,152  n/a    281,381    rcc_top_place_11.rst
                                          ns
-            tree, before       -405.2    -546.1 -102.4                                    rcc_top_cts_11.rst
+            tree, before       -405.2    -546.1 -102.4                                      rcc_top_cts_11.rst
             repair                       ns
-rcc_top 12  placed             -50.2     -12.0  +1.9   n/a       139,643  n/a  288,012    rcc_top_place_13.rst
+rcc_top 12  placed             -50.2     -12.0  +1.9   n/a       139,643  n/a    288,012    rcc_top_place_13.rst
                                          ns
             tree, before       -461.0    n/a    -112.1
             repair, stopped
-rcc_top 13  placed             -1.8      -1.9   -8.1   n/a       147,313  n/a  294,643    rcc_top_place_13.rst
+rcc_top 13  placed             -1.8      -1.9   -8.1   n/a       147,313  n/a    294,643    rcc_top_place_13.rst
                                          ps
-            tree, before       -225.5    n/a    n/a                                       rcc_top_cts_13.rst
+            tree, before       -225.5    n/a    n/a                                         rcc_top_cts_13.rst
             repair
             tree stage         -75.0     -33.5  -67.0            169,221
                                          ns
-            global route       n/a       n/a    n/a    18,404                             rcc_top_grt_13.rst
+            global route       n/a       n/a    n/a    18,404                               rcc_top_grt_13.rst
             stopped                                    gcells
-rcc_top 14  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_14.rst
+rcc_top 14  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a    295,897    rcc_top_place_14.rst
                                          ps
-            tree, before       -205.9    n/a    n/a                                       rcc_top_cts_14.rst
+            tree, before       -205.9    n/a    n/a                                         rcc_top_cts_14.rst
             repair
             tree stage         +0.5      0      -10.7            167,573
-rcc_top 15  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_14.rst
+rcc_top 15  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a    295,897    rcc_top_place_14.rst
                                          ps
-rcc_top 16  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a  295,897    rcc_top_place_17.rst
+rcc_top 16  placed             -1.6      -1.6   -7.4   n/a       148,946  n/a    295,897    rcc_top_place_17.rst
                                          ps
-rcc_top 17  placed, west arm   -4.0      -13.7  -7.8   n/a       148,863  n/a  295,897    rcc_top_place_17.rst
+rcc_top 17  placed, west arm   -4.0      -13.7  -7.8   n/a       148,863  n/a    295,897    rcc_top_place_17.rst
             channel blocked              ps
             tree stage on      -22.0     -0.3   -33.9            168,124
             trial views                  ns
-rcc_top 18  placed (run 17     -4.0      -13.7  -7.8   n/a       148,863  n/a  295,897    rcc_top_place_17.rst
+rcc_top 18  placed (run 17     -4.0      -13.7  -7.8   n/a       148,863  n/a    295,897    rcc_top_place_17.rst
             again)                       ps
-rcc_top 19  placed, input      -3.7      -13.3  +5.2   n/a       148,868  n/a  295,897    rcc_top_cts_19.rst
+rcc_top 19  placed, input      -3.7      -13.3  +5.2   n/a       148,868  n/a    295,897    rcc_top_cts_19.rst
             buffers                      ps
             tree stage on      -43.3     -1.15  -44.9            167,273
             bank run 20's                ns
             views
-            global route,      -5.9      n/a    -150.9 1,464                              rcc_top_grt_19.rst
+            global route,      -5.9      n/a    -150.9 1,464                                rcc_top_grt_19.rst
             stage stopped in                           (M6 925)
             hold repair
-            global route, no   -269.0    n/a    -150.9 1,464    167,273
+            global route, no   -269.0    n/a    -150.9 1,464     167,273
             repair (probe)
-rcc_top 20  placed, bank       -3.2      -6.2   +5.2   n/a       152,266  n/a  295,897    rcc_top_cts_20.rst
+rcc_top 20  placed, bank       -3.2      -6.2   +5.2   n/a       152,266  n/a    295,897    rcc_top_cts_20.rst
             outputs buffered             ps
             tree stage, SLVT   -33.4     -0.66  -39.7            168,771
             partition chains             ns
-            global route, no   -545.6    n/a    -81.0  1,326                              rcc_top_cts_20.rst
+            global route, no   -545.6    n/a    -81.0  1,326                                rcc_top_cts_20.rst
             repair (probe)                             (M6 864)
-=========== ================== ========= ====== ====== ========= ======== ==== ========== ======================
+            detailed route,                                               95,449            rcc_top_grt_21.rst
+            first iteration
+            (stopped in the
+            second)
+rcc_top 21  placed, main       -3.2      -6.2   +5.2   n/a       152,266  n/a    295,897    rcc_top_grt_21.rst
+            build (run 20's              ps
+            databases)
+            tree stage         -33.4     -0.66  -39.7            168,771
+                                         ns
+            global route,      -378.7    n/a    -84.5  1,326     169,533                    rcc_top_grt_21.rst
+            setup repair                               (M6 864)
+            (probe)
+=========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 

@@ -12,20 +12,19 @@ an APB4 register file.
 
 The design is **not signed off** as a whole. The partition is: bank run 20 ends `SIGNOFF PASS`
 (27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). The top is not
-routed. Top run 19's global route stage ran to its repair for the first time: 1,464 of overflow
-at the top of the blocked channel, setup repaired on global-route parasitics to -5.9 ps on 3
-endpoints, and then a hold repair facing 11,806 endpoints (worst -150.9 ps) that was too slow to
-finish and was stopped (`runs/rcc_top_grt_19.rst`). The stage now routes without repair
-(`377f447`); run 19's detailed route was started on it and did not end. Top run 20, in a trial build
-folder, buffers every bank output at its pin and builds the partition clock chains in SLVT
-(`b76023c`, `c9907a7`): its tree brings all eight banks within 16.4 ps of the top's mean at both
-corners (bank 3 was 83 ps late in run 19), with setup at -33.4 ps and hold at FF at -39.7 ps
-after the tree stage (`runs/rcc_top_cts_20.rst`). On global-route parasitics both runs miss hold
-widely because the top's clock trunk nets detour through the congested spine. RTL freeze is not
-declared: bank 6's region miss into the allocator may need a register at the crossing. Figures
-are from commits `ac9f6c4` (top run 19's tree and first global route stage), `377f447` (its
-global route without repair), `b76023c` (top run 20) and `43e6af6` (bank run 20), and the runs
-named beside them.
+routed, has no GDS and has had no whole sign-off run. Top run 21 rebuilt top run 20 in the main
+build folder: its placement and tree databases are byte-identical to run 20's, whose tree
+brings all eight banks within 16.4 ps of the top's mean at both corners. Its global route stage
+now repairs slew and setup and leaves hold for after routing (`971a0bc`): on global-route
+parasitics setup fails on 97 endpoints (worst -378.7 ps, bank 6's and 7's fill inputs, whose
+nets run about 840 um with no transition limit at the bank pins) and hold at FF on 3,912 (worst
+-84.5 ps), with 1,326 of overflow (`runs/rcc_top_grt_21.rst`). The router's first iteration on
+the top takes over an hour and a half on eight threads and leaves about 95,000 violations, so
+the detailed route now runs in passes that each write their database (`5e8c33d`); run 21's
+first pass was stopped unfinished (see Open). An earlier claim that the clock tree's nets detour widely at global
+routing was wrong and is corrected in that record. RTL freeze is not declared. Figures are from
+commits `1271674` (top run 21's placement and tree), `971a0bc` (its global route), `b76023c`
+(top run 20) and `43e6af6` (bank run 20), and the runs named beside them.
 
 ## Targets and results
 
@@ -43,9 +42,9 @@ named beside them.
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
 | Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
 | SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 18.1% placed and 16.6% after the tree (run 20; run 19: 18.5% and 16.7%) | bank run 20, top runs 19 and 20 |
-| Top placed at SS | slack at least 0 | -3.2 ps, 2 endpoints, a merge register into port 1's response (estimated wires; run 19: -3.7 ps, 8; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 20, `runs/rcc_top_cts_20.rst` |
+| Top placed at SS | slack at least 0 | -3.2 ps, 2 endpoints, a merge register into port 1's response (estimated wires; run 19: -3.7 ps, 8; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
-| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top run 20, `runs/rcc_top_cts_20.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
@@ -53,8 +52,9 @@ named beside them.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
-| Top global routing | no overflow | 1,326 of overflow after ten iterations in run 20 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5 (run 17: 1,346) | top runs 19 and 20, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_cts_20.rst` |
-| Top on global-route parasitics | slack at least 0, setup and hold | before repair, setup -786.8 ps on 1,721 endpoints (bank 6's fill inputs); after the stage's repair of the worst tenth -5.9 ps on 3; hold -150.9 ps on 11,806 endpoints within the 10 ps margin, not repaired | top run 19, `runs/rcc_top_grt_19.rst` |
+| Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
+| Top on global-route parasitics | slack at least 0, setup and hold | after the stage's setup repair of the worst tenth, setup -378.7 ps on 97 endpoints (bank 6's and 7's fill inputs; 2,017 before the repair); hold at FF -84.5 ps on 3,912, left for the repair after routing | top run 21, `runs/rcc_top_grt_21.rst` |
+| Top detailed routing | no violation | not routed: the first iteration left 95,449 violations on run 20's global routes (1 h 48 min on eight threads) | top run 20's trial, `runs/rcc_top_grt_21.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -151,6 +151,14 @@ Closed:
   whose loads lie more than 20 um away get a BUFx4f at the bank edge. Top run 20 placed at
   -3.2 ps on 2 endpoints (run 19: -3.7 ps on 8).
 
+- The main build folder reproduces the trial's top (`1271674`): top run 21's placement and tree
+  databases are byte-identical to run 20's, so the changes of `c9907a7` and `079796e` alter no
+  result (`runs/rcc_top_grt_21.rst`).
+- The top's global route stage repairs slew and setup on global-route parasitics and leaves hold
+  for after routing (`971a0bc`): setup failures fell from 2,017 to 97 endpoints in 2 hours on
+  four threads. Its database in the main build folder is the trial's, copied because the inputs
+  were the same files (the record says why).
+
 Open:
 
 - The bank's scan stitching still leaves a `scan_in` port with no buffer when the flow gave it
@@ -159,26 +167,37 @@ Open:
   bank from its floorplan.
 - The fix round's route stops once with DRT-1231 on a flop's SE pin of a net that it did not
   change, and routes again without that wire (17.6 minutes lost in run 20).
-- The top is not routed. Top run 19's global route stage (`runs/rcc_top_grt_19.rst`) left
-  1,464 of overflow after ten iterations, nearly all horizontal at the top of the blocked channel
-  where bank 6's egress and bank 7's request wires turn across the corners of banks 4 and 5. On
-  global-route parasitics 1,721 endpoints failed setup before repair (worst -786.8 ps, bank 6's
-  fill inputs; -5.9 ps on 3 after the worst tenth was repaired), and 11,806 were within the 10 ps
-  hold margin (worst -150.9 ps) where the tree stage's placement parasitics had shown 217. The
-  cause is in the clock tree's own global routes: about two thirds of the top's 3,250 clock nets
-  are routed more than twice their half perimeter (`clknet_1_0_0_clk`: two pins 47 um apart,
-  197 um of route), and the worst hold path loses 164 ps against placement parasitics. No cure
-  has been tried yet. The stage's hold
-  repair, rerouting each buffer's nets, was too slow
-  to finish, so the stage now routes without repair (`377f447`), and setup and hold wait for a
-  repair on extracted parasitics that the top does not have yet. Run 19 was started again from
-  its tree into detailed routing. Its first iteration reported 22,065 violations at 20% of its
-  work, and the session's end stopped it with no database written.
-- Top run 20 (trial build folder, tree stage only so far): setup -33.4 ps on 31 endpoints after
-  the tree stage, still bank 6's region miss into the allocator. Its pin buffer drives the whole
-  218 um crossing of bank 4 alone, and the signal then fans out to 42 entry registers 150 um
-  further on. A register at that crossing is an RTL change, which has not been made. Hold at FF
-  -39.7 ps on 144 endpoints, top registers behind gated branches against the ungated tree.
+- The top is not routed. Its detailed route runs in passes (`5e8c33d`, `flow/top/route_pass.tcl`,
+  `make top-route-passes`): pass 1 is the router's first iteration from the global routes, and
+  passes 2 to 6 give it three more iterations each on the pass before. Run 21's pass 1 left
+  95,933 violations after its first iteration (1 hour 45 minutes), but the router takes
+  `-droute_end_iter` as its last iteration counted from 0, so the pass went on into a second
+  iteration and was stopped before landing with no database; `route_pass.tcl` now gives it one
+  less, and the passes start again from pass 1. Whether a later
+  pass keeps and repairs the earlier pass's wires, as intended, has not been seen yet. On run
+  20's global routes the first iteration left 95,449 violations, mostly on M2 (end-of-line
+  keep-out 23,841, shorts 9,214), about the bank's 0.5 a cell; at the bank's pace the whole top
+  would take about five times the bank's 96 minutes. A probe that derated M2 and M3 at global
+  routing more than tripled the overflow (3,456) and left the first iteration's count at 10% of
+  its work unchanged (9,674 against 9,682).
+- Top run 21 on global-route parasitics (`runs/rcc_top_grt_21.rst`): setup fails on 97
+  endpoints at bank 6's and 7's fill inputs (worst -378.7 ps). Each such net runs about 840 um
+  behind one buffer, with 2.4 ns of slew at the bank pins, and no repair buffered it; the top's
+  SDCs set no data transition limit and the bank's Liberty views give their inputs none, which
+  is the likely reason (not yet tested; a limit in the SDC rebuilds the top from synthesis).
+  Hold at FF fails on 3,912 endpoints (worst -84.5 ps), mostly where a gated subtree's upper
+  net, balanced on placement estimates, runs 1.5 to 2 times its estimate on M4 and M5 (the fill
+  relay's `clknet_1_0__leaf` net: 309 um, 94.8 ps of wire at SS). Hold is to be repaired on
+  extracted parasitics after routing; the top has no such ECO stage yet.
+- Correction: `runs/rcc_top_grt_19.rst` counted 2,144 of 3,253 clock nets over twice their half
+  perimeter and blamed detours of the clock trunk. That count compared many-pin nets with their
+  half perimeter. Among two-pin nets only 3 of 40 clock nets detour in run 19 and 2 of 46 in run
+  20, though the partition clock chains' nets are among them (91 um between repeaters, up to
+  300 um routed). Routing the clock on M2 to M7 made hold worse (8,573 endpoints, -183.2 ps).
+- Bank 6's region miss into the allocator fails setup by 33.4 ps after the tree stage: its pin
+  buffer drives the whole 218 um crossing of bank 4 alone, and the signal then fans out to 42
+  entry registers 150 um further on. A register at that crossing is an RTL change, which has
+  not been made.
 - The clock chain of banks 6 and 7 runs about 165 um on M7 between repeaters at the ends of the
   blocked channel; its slew there is not yet read from a routed top.
 - The fill race's release offsets in the bench were not swept again after the tap output
