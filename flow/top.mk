@@ -51,7 +51,7 @@ define top_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route-passes top-route top-final top-bank-views top-clean FORCE_TOP
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route-passes top-route top-eco top-final top-bank-views top-clean FORCE_TOP
 
 # PARTITION VIEWS
 # The abstract of the bank's placed database (bank.mk), written one corner a session from a copy
@@ -170,24 +170,30 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.key
 
 # ROUTE PASSES
 # The detailed route runs in passes, each an OpenROAD session of its own that writes its
-# database with whatever violations are left (route_pass.tcl), because the whole route of the top
-# takes longer than the runs of one working session can hold. Pass 1 gives the router its first
-# iteration from the global routes; each later pass gives it more iterations on the wires of the
-# pass before. A pass whose input has no violation left copies it. The last pass's database goes
-# on to fill. A pass's key holds the key before it, so added passes leave earlier ones current.
-TOP_ROUTE_PASSES     = 1 2 3 4 5 6
-TOP_ROUTE_ITERATIONS = 1 3 3 3 3 3
-TOP_ROUTE_LAST       = $(lastword $(TOP_ROUTE_PASSES))
-TOP_ROUTE_LOGS       = $(TOP_BUILD)/orfs/logs/asap7/rcc_top/base
-TOP_ROUTE_REPORTS    = $(TOP_BUILD)/orfs/reports/asap7/rcc_top/base
-top_route_input      = $(if $(filter 1,$(1)),$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_2_route_pass$(2).odb)
-top_route_before     = $(if $(filter 1,$(1)),$(TOP_STAMPS)/grt.key,$(TOP_STAMPS)/route_pass$(2).key)
+# database with whatever violations are left, because the whole route of the top takes longer
+# than the runs of one working session can hold. Pass 1 gives the router its first iteration
+# from the global routes (route_pass.tcl); each later pass steps on through the router's own
+# schedule of iterations on the wires of the pass before (route_continue.tcl), from the first
+# iteration that no earlier pass ran. A pass whose input has no violation left copies it. The
+# last pass's database goes on to fill. A pass's key holds the key before it, so added passes
+# leave earlier ones current. Each pass has its thread count in its key.
+TOP_ROUTE_PASSES      = 1 2 3 4 5 6
+TOP_ROUTE_ITERATIONS  = 1 2 3 3 3 3
+TOP_ROUTE_PASS_CORES  = 8 12 12 12 12 12
+TOP_ROUTE_LAST        = $(lastword $(TOP_ROUTE_PASSES))
+TOP_ROUTE_LOGS        = $(TOP_BUILD)/orfs/logs/asap7/rcc_top/base
+TOP_ROUTE_REPORTS     = $(TOP_BUILD)/orfs/reports/asap7/rcc_top/base
+top_route_input       = $(if $(filter 1,$(1)),$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_2_route_pass$(2).odb)
+top_route_before      = $(if $(filter 1,$(1)),$(TOP_STAMPS)/grt.key,$(TOP_STAMPS)/route_pass$(2).key)
+top_route_sum         = $(shell echo $$((0$(foreach count,$(1),+$(count)))))
+top_route_script      = $(if $(filter 1,$(1)),route_pass.tcl,route_continue.tcl)
+top_route_settings    = $(if $(filter 1,$(1)),$(2) $(3),$(2) $(4) $(3))
 
-# $(1) pass, $(2) the pass before, $(3) its iterations
+# $(1) pass, $(2) the pass before, $(3) its iterations, $(4) its first iteration, $(5) its threads
 define top_route_pass
 $(TOP_STAMPS)/route_pass$(1).key: FORCE_TOP $(call top_route_input,$(1),$(2))
-	$$(call top_key,$(call top_route_before,$(1),$(2)) $(TOP_FLOW_DIR)/route_pass.tcl \
-	  $(TOP_FLOW_DIR)/pre_detail_route.tcl,$(TOP_ROUTE_CORES) $(3))
+	$$(call top_key,$(call top_route_before,$(1),$(2)) $(TOP_FLOW_DIR)/$(call top_route_script,$(1)) \
+	  $(TOP_FLOW_DIR)/pre_detail_route.tcl,$(call top_route_settings,$(1),$(5),$(3),$(4)))
 
 $(TOP_RESULTS)/5_2_route_pass$(1).odb: $(TOP_STAMPS)/route_pass$(1).key
 	mkdir -p $(TOP_ROUTE_LOGS) $(TOP_ROUTE_REPORTS)
@@ -195,17 +201,17 @@ $(TOP_RESULTS)/5_2_route_pass$(1).odb: $(TOP_STAMPS)/route_pass$(1).key
 	  cp $(TOP_RESULTS)/5_2_route_pass$(2).odb $$@.new && echo 0 > $(TOP_RESULTS)/5_2_route_pass$(1).violations; \
 	else \
 	  ROUTE_PASS_INPUT=$(call top_route_input,$(1),$(2)) ROUTE_PASS_OUTPUT=$$@.new ROUTE_PASS_ITERATIONS=$(3) \
-	  ROUTE_PASS_REPORT=$(TOP_ROUTE_REPORTS)/5_2_route_pass$(1)_drc.rpt \
+	  ROUTE_PASS_FIRST=$(4) ROUTE_PASS_REPORT=$(TOP_ROUTE_REPORTS)/5_2_route_pass$(1)_drc.rpt \
 	  ROUTE_PASS_COUNT=$(TOP_RESULTS)/5_2_route_pass$(1).violations \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  openroad -no_splash -exit -threads $(TOP_ROUTE_CORES) $(TOP_FLOW_DIR)/route_pass.tcl \
+	  openroad -no_splash -exit -threads $(5) $(TOP_FLOW_DIR)/$(call top_route_script,$(1)) \
 	    > $(TOP_ROUTE_LOGS)/5_2_route_pass$(1).log 2>&1 \
 	  || { tail -20 $(TOP_ROUTE_LOGS)/5_2_route_pass$(1).log; exit 1; }; \
 	fi
 	mv -f $$@.new $$@
 	@echo "route pass $(1): $$$$(cat $(TOP_RESULTS)/5_2_route_pass$(1).violations) violations left"
 endef
-$(foreach pass,$(TOP_ROUTE_PASSES),$(eval $(call top_route_pass,$(pass),$(word $(pass),0 $(TOP_ROUTE_PASSES)),$(word $(pass),$(TOP_ROUTE_ITERATIONS)))))
+$(foreach pass,$(TOP_ROUTE_PASSES),$(eval $(call top_route_pass,$(pass),$(word $(pass),0 $(TOP_ROUTE_PASSES)),$(word $(pass),$(TOP_ROUTE_ITERATIONS)),$(call top_route_sum,$(wordlist 1,$(word $(pass),0 $(TOP_ROUTE_PASSES)),$(TOP_ROUTE_ITERATIONS))),$(word $(pass),$(TOP_ROUTE_PASS_CORES)))))
 
 top-route-passes: $(TOP_RESULTS)/5_2_route_pass$(TOP_ROUTE_LAST).odb
 
@@ -220,10 +226,31 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
+# POST-ROUTE ECO
+# Repair on extracted parasitics and a detailed route of the changed nets (eco.mk), with the
+# bank's ECO script. The ECO reads the router's own 5_3_fillcell, so it can run again, and its
+# result takes the place of 5_route.
+TOP_ECO_SCRIPT = $(TOP_SOURCES_DIR)/flow/bank/eco.tcl
+TOP_ECO_INPUTS = $(TOP_FLOW_DIR)/eco.mk $(TOP_FLOW_DIR)/eco_routing.tcl $(TOP_FLOW_DIR)/eco_limits.tcl \
+                 $(TOP_FLOW_DIR)/pre_global_route.tcl $(TOP_FLOW_DIR)/off_banks.tcl $(TOP_ECO_SCRIPT)
+
+$(TOP_STAMPS)/eco.key: FORCE_TOP $(TOP_RESULTS)/5_route.odb
+	$(call top_key,$(TOP_STAMPS)/route.key $(TOP_ECO_INPUTS),$(TOP_DONT_USE) $(TOP_ROUTE_CORES))
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.key
+	rm -f $@ $(TOP_RESULTS)/5_4_eco.sdc
+	$(TOP_ORFS_FINAL) DESIGN_CONFIG=$(TOP_FLOW_DIR)/eco.mk NUM_CORES=$(TOP_ROUTE_CORES) \
+	  DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@ && test -f $(TOP_RESULTS)/5_4_eco.sdc
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
+
 # FINISH
 # The GDS takes a copy of the bank's GDS for each instance.
-$(TOP_STAMPS)/final.key: FORCE_TOP $(TOP_RESULTS)/5_route.odb | $(TOP_BANK_FINAL)
-	$(call top_key,$(TOP_STAMPS)/route.key $(TOP_FLOW_DIR)/pre_final_report.tcl $(BANK_GDS),$(TOP_DONT_USE))
+$(TOP_STAMPS)/final.key: FORCE_TOP $(TOP_RESULTS)/5_4_eco.odb | $(TOP_BANK_FINAL)
+	$(call top_key,$(TOP_STAMPS)/eco.key $(TOP_FLOW_DIR)/pre_final_report.tcl $(BANK_GDS),$(TOP_DONT_USE))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.key
 	$(TOP_ORFS_FINAL) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish do-gds
