@@ -30,7 +30,8 @@ trial build folder, buffers the banks' outputs at their pins and builds the part
 chains in SLVT; its detailed route row counts the router's violations after its first
 iteration. Run 21 is run 20 rebuilt in the main build folder, with byte-identical placement and
 tree databases, and the global route stage's setup repair of ``971a0bc``; its global route row
-is read by a probe from the stage's database. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
+is read by a probe from the stage's database, and its route pass row counts the router's
+violations after the first pass. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
 
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC    Area (um2) Record
@@ -162,5 +163,7 @@ rcc_top 21  placed, main       -3.2      -6.2   +5.2   n/a       152,266  n/a   
             global route,      -378.7    n/a    -84.5  1,326     169,533                    rcc_top_grt_21.rst
             setup repair                               (M6 864)
             (probe)
+            route pass 1                                                  95,933            rcc_top_route_21.rst
+            (first iteration)
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 

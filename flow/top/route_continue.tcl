@@ -3,20 +3,27 @@
 #
 # Given a routed database, detailed_route treats it as an incremental route: it turns the
 # schedule's first three iterations, which rip up and reroute every net, into iterations that
-# only route unrouted nets, and goes on with the schedule from its start. A pass that ran it
-# again would never get past the schedule's early iterations, and on a bank trial those
-# iterations reported DRT-1231 (a pin without an access point) on nets the pass before had
-# routed. So a later pass steps through the
-# schedule itself (detailed_route -single_step_dr, then drt::step_dr for each iteration and
-# drt::step_end, which writes the wires back), from ROUTE_PASS_FIRST, the index of the first
-# iteration that no pass before it ran, for ROUTE_PASS_ITERATIONS iterations. The schedule is
-# OpenROAD's (FlexDR.cpp, strategy(); costs in units of the router's shape cost of 8 and marker
-# cost of 32). The router counts the session's first step as its iteration 0, whose workers start
-# at the die's corner: a bank trial with an offset of -2 there stopped in initDR_mergeBoundaryPin
-# (an index out of range), so the first step takes its scheduled iteration with an offset of 0.
-# A database carries no violations, and an iteration 0 routes every tile whatever it finds, so
-# that first step also checks the whole die; an iteration that reroutes only near violations then
-# has them.
+# only route unrouted nets, and goes on with the schedule from its start (FlexDR::main in
+# OpenROAD's source). A pass that ran it again would never get past the schedule's early
+# iterations, and on a bank trial it reported DRT-1231 (a pin without an access point) on nets
+# that the pass before had routed. So a later pass steps through the schedule itself
+# (detailed_route -single_step_dr, then drt::step_dr for each iteration and drt::step_end, which
+# writes the wires back), from ROUTE_PASS_FIRST, the index of the first iteration that no pass
+# before it ran, for ROUTE_PASS_ITERATIONS iterations. The schedule is OpenROAD's (FlexDR.cpp,
+# strategy(); costs in units of the router's shape cost of 8 and marker cost of 32).
+#
+# The router counts the session's first step as its iteration 0, and such a step costs a whole
+# iteration whatever it is given. Bank trials on pass 1's wires (bank run 20's global routes,
+# 17,053 violations) found no cheaper start:
+# - iteration 1's settings as they stand (offset -2) stopped in initDR_mergeBoundaryPin on an
+#   index out of range, since at iteration 0 the workers start at the die's corner;
+# - a step that reroutes only near violations found none to work on (a database carries none)
+#   and ended at once, and the next iteration then skipped every tile, having no violation;
+# - a step that routes only unrouted nets stopped with DRT-1231 (a pin without an access point)
+#   on two flops' pins.
+# So the first step takes its scheduled iteration with an offset of 0. It routes every tile
+# again (the trial's: 17,469 violations after it) and leaves the violations for the steps after
+# it, which then run as the schedule has them.
 #
 # Environment: ROUTE_PASS_INPUT, ROUTE_PASS_OUTPUT (databases), ROUTE_PASS_FIRST,
 # ROUTE_PASS_ITERATIONS, ROUTE_PASS_REPORT (the router's violation report), ROUTE_PASS_COUNT (a

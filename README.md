@@ -18,13 +18,18 @@ brings all eight banks within 16.4 ps of the top's mean at both corners. Its glo
 now repairs slew and setup and leaves hold for after routing (`971a0bc`): on global-route
 parasitics setup fails on 97 endpoints (worst -378.7 ps, bank 6's and 7's fill inputs, whose
 nets run about 840 um with no transition limit at the bank pins) and hold at FF on 3,912 (worst
--84.5 ps), with 1,326 of overflow (`runs/rcc_top_grt_21.rst`). The router's first iteration on
-the top takes over an hour and a half on eight threads and leaves about 95,000 violations, so
-the detailed route now runs in passes that each write their database (`5e8c33d`); run 21's
-first pass was stopped unfinished (see Open). An earlier claim that the clock tree's nets detour widely at global
-routing was wrong and is corrected in that record. RTL freeze is not declared. Figures are from
-commits `1271674` (top run 21's placement and tree), `971a0bc` (its global route), `b76023c`
-(top run 20) and `43e6af6` (bank run 20), and the runs named beside them.
+-84.5 ps), with 1,326 of overflow (`runs/rcc_top_grt_21.rst`). The detailed route runs in
+passes that each write their database. Run 21's pass 1, the router's first iteration, took 1 h
+52 min on eight threads and left 95,933 violations, spread along the spine and mostly on M2
+(`runs/rcc_top_route_21.rst`). Later passes step through the router's own schedule, since a
+stock route of a routed database restarts it (`653c59a`); on bank trials that works, at the cost
+of one extra iteration a pass, and top pass 2 (about five hours) has not run. The top's
+post-route ECO stage exists (`make top-eco`) but its repair is far too slow at the top (see
+Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
+is corrected in `runs/rcc_top_grt_21.rst`. RTL freeze is not declared. Figures are from commits
+`1271674` (top run 21's placement and tree), `971a0bc` (its global route), `a0d44e6` (its route
+pass 1), `653c59a` (the route and ECO trials), `b76023c` (top run 20) and `43e6af6` (bank run 20),
+and the runs named beside them.
 
 ## Targets and results
 
@@ -54,7 +59,7 @@ commits `1271674` (top run 21's placement and tree), `971a0bc` (its global route
 | Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
 | Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
 | Top on global-route parasitics | slack at least 0, setup and hold | after the stage's setup repair of the worst tenth, setup -378.7 ps on 97 endpoints (bank 6's and 7's fill inputs; 2,017 before the repair); hold at FF -84.5 ps on 3,912, left for the repair after routing | top run 21, `runs/rcc_top_grt_21.rst` |
-| Top detailed routing | no violation | not routed: the first iteration left 95,449 violations on run 20's global routes (1 h 48 min on eight threads) | top run 20's trial, `runs/rcc_top_grt_21.rst` |
+| Top detailed routing | no violation | not routed: route pass 1 (the first iteration) left 95,933 violations (1 h 52 min on eight threads; run 20's trial: 95,449) | top run 21, `runs/rcc_top_route_21.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
 
 ## Closed and open
@@ -167,28 +172,43 @@ Open:
   bank from its floorplan.
 - The fix round's route stops once with DRT-1231 on a flop's SE pin of a net that it did not
   change, and routes again without that wire (17.6 minutes lost in run 20).
-- The top is not routed. Its detailed route runs in passes (`5e8c33d`, `flow/top/route_pass.tcl`,
-  `make top-route-passes`): pass 1 is the router's first iteration from the global routes, and
-  passes 2 to 6 give it three more iterations each on the pass before. Run 21's pass 1 left
-  95,933 violations after its first iteration (1 hour 45 minutes), but the router takes
-  `-droute_end_iter` as its last iteration counted from 0, so the pass went on into a second
-  iteration and was stopped before landing with no database; `route_pass.tcl` now gives it one
-  less, and the passes start again from pass 1. Whether a later
-  pass keeps and repairs the earlier pass's wires, as intended, has not been seen yet. On run
-  20's global routes the first iteration left 95,449 violations, mostly on M2 (end-of-line
-  keep-out 23,841, shorts 9,214), about the bank's 0.5 a cell; at the bank's pace the whole top
-  would take about five times the bank's 96 minutes. A probe that derated M2 and M3 at global
-  routing more than tripled the overflow (3,456) and left the first iteration's count at 10% of
-  its work unchanged (9,674 against 9,682).
+- The top is not routed. Its detailed route runs in passes (`make top-route-passes`). Pass 1
+  (`flow/top/route_pass.tcl`) is the router's first iteration from the global routes: run 21's
+  left 95,933 violations, 500 to 2,355 in each 40 um square along the spine and mostly M2
+  end-of-line, short and spacing faults, which reads as pin access on M2 rather than congestion
+  in one place. Its count file holds the report's 50,360 merged entries, not the router's
+  count. Later passes (`flow/top/route_continue.tcl`, `653c59a`) step through the router's
+  schedule in single steps; their first step has to run at offset 0 and routes every tile again,
+  since on bank trials the stock route of a routed database reported DRT-1231 (a pin without an
+  access point), a first step at iteration 1's offset crashed the router, and a first step that
+  reroutes only near violations found none. On the bank the first step left 17,469 violations
+  (pass 1: 17,053) and the next, iteration 1, 3,910. Top pass 2 (four iterations after that
+  step, fourteen threads) needs about five hours and a session to itself; a first start with
+  `653c59a` was stopped after 65 minutes with no database.
+- The top's post-route ECO stage (`make top-eco`, `flow/top/eco.mk`, with the bank's
+  `flow/bank/eco.tcl`, the top's global route settings and a 320 ps data transition limit) has
+  not run to its end. On a copy of route pass 1's database its extraction took 5 minutes, and
+  before repair setup read -381.3 ps at SS and hold -89.3 ps at FF, with 1,321 slew violations
+  against the cells' own limits. Its `repair_design` checked about 1,850 nets a minute, because
+  each repaired net routes the dirty nets again in the overflowed global route grid; it would
+  take over an hour and a half before setup and hold repair start (the bank's takes 0.2
+  minutes). The changed nets need placement estimates during the repair at the top, or the
+  global route needs its overflow removed first. The summary table of the script is headed
+  "rcc_bank ECO" at the top too.
+- The top's SDCs set no data transition limit, and the bank's views give their input pins none:
+  on run 21's global routes 343 cell inputs exceed their Liberty limit, and with 320 ps set on
+  the design 1,951 pins do, mostly the banks' fill and request inputs (up to 2.46 ns at
+  `u_bank6/fill_data[206]`, whose driver sees 77.8 ps). Only the ECO's repair works to the
+  limit; sign-off checks the SDC's limits, so the banks' inputs are held to none there until
+  the SDCs carry it, which rebuilds the top from synthesis.
 - Top run 21 on global-route parasitics (`runs/rcc_top_grt_21.rst`): setup fails on 97
   endpoints at bank 6's and 7's fill inputs (worst -378.7 ps). Each such net runs about 840 um
   behind one buffer, with 2.4 ns of slew at the bank pins, and no repair buffered it; the top's
   SDCs set no data transition limit and the bank's Liberty views give their inputs none, which
-  is the likely reason (not yet tested; a limit in the SDC rebuilds the top from synthesis).
-  Hold at FF fails on 3,912 endpoints (worst -84.5 ps), mostly where a gated subtree's upper
-  net, balanced on placement estimates, runs 1.5 to 2 times its estimate on M4 and M5 (the fill
-  relay's `clknet_1_0__leaf` net: 309 um, 94.8 ps of wire at SS). Hold is to be repaired on
-  extracted parasitics after routing; the top has no such ECO stage yet.
+  a probe confirmed (see the item above). Hold at FF fails on 3,912 endpoints (worst -84.5 ps),
+  mostly where a gated subtree's upper net, balanced on placement estimates, runs 1.5 to 2
+  times its estimate on M4 and M5 (the fill relay's `clknet_1_0__leaf` net: 309 um, 94.8 ps of
+  wire at SS). Hold is to be repaired on extracted parasitics after routing by the ECO stage.
 - Correction: `runs/rcc_top_grt_19.rst` counted 2,144 of 3,253 clock nets over twice their half
   perimeter and blamed detours of the clock trunk. That count compared many-pin nets with their
   half perimeter. Among two-pin nets only 3 of 40 clock nets detour in run 19 and 2 of 46 in run
@@ -243,7 +263,7 @@ Open:
 | `make model` | Both Murphi models with rumur (outside CI, about seven minutes) |
 | `make bank-place`, `make top-place` | Each level through placement; a stage reruns only when the content of its inputs changed |
 | `make bank-route`, `make bank-eco`, `make bank-fix`, `make bank-final`, `make bank-views` | The bank through routing and the two rounds of its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | The top's later stages, which read the routed bank's views |
+| `make top-cts`, `make top-grt`, `make top-route-passes`, `make top-route`, `make top-eco`, `make top-final` | The top's later stages, which read the routed bank's views: the tree, global routing, the detailed route in passes that each write their database, fill, the post-route ECO, and the final database and GDS |
 | `make signoff` | `signoff run` on the bank and then on the top, flat timing, the physical checks, the reset check and scan shift through every chain |
 | `make reset-check`, `make scan-bank`, `make latency-case`, `make check-cases` | The project's own checks, each also run against its bad input |
 
