@@ -177,11 +177,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.key
 # iteration that no earlier pass ran. A pass whose input has no violation left copies it. The
 # last pass's database goes on to fill. A pass's key holds the key before it, so added passes
 # leave earlier ones current. Each pass has its thread count in its key. A later pass's first
-# step routes every tile again (route_continue.tcl) and costs about one iteration more, so later
-# passes are long, and run on fourteen threads with nothing else beside them.
-TOP_ROUTE_PASSES      = 1 2 3 4 5 6
-TOP_ROUTE_ITERATIONS  = 1 4 4 4 4 4
-TOP_ROUTE_PASS_CORES  = 8 14 14 14 14 14
+# step routes every tile again (route_continue.tcl) and costs about one iteration more, and a
+# pass that starts among the schedule's iterations near violations has an untried start, so the
+# second pass runs on until no violation is left or 30 iterations, on fourteen threads with
+# nothing else beside it: about five hours by the bank's ratio of whole route to first iteration.
+TOP_ROUTE_PASSES      = 1 2
+TOP_ROUTE_ITERATIONS  = 1 30
+TOP_ROUTE_PASS_CORES  = 8 14
 TOP_ROUTE_LAST        = $(lastword $(TOP_ROUTE_PASSES))
 TOP_ROUTE_LOGS        = $(TOP_BUILD)/orfs/logs/asap7/rcc_top/base
 TOP_ROUTE_REPORTS     = $(TOP_BUILD)/orfs/reports/asap7/rcc_top/base

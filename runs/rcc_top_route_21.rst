@@ -60,10 +60,13 @@ trial is not recorded for comparison).
 
 Top route pass 2 was started with ``653c59a`` (a step at offset 0 and then iteration 2, twelve
 threads) and stopped after 65 minutes, 10% into its first step, once the bank trial had shown
-that the first step only repeats the pass before; no database was written. The passes now run
-four iterations a pass after the first, on fourteen threads. A top iteration took 1 hour 52
-minutes on eight threads beside other runs, so pass 2 needs about five hours and a session to
-itself.
+that the first step only repeats the pass before; no database was written. A pass that would
+start among the schedule's iterations near violations needs the violations first, and the only
+step that finds them without rerouting every net, the unrouted-only kind, stopped with DRT-1231
+on the bank; ``route_continue.tcl`` begins such a pass with it, untried. So pass 2 now runs
+until no violation is left or 30 iterations, on fourteen threads. A top iteration took 1 hour
+52 minutes on eight threads beside other runs, and the bank's whole route takes about five
+times its first iteration, so pass 2 needs about five hours and a session to itself.
 
 Slew at the banks' inputs
 -------------------------

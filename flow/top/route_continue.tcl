@@ -21,9 +21,12 @@
 #   and ended at once, and the next iteration then skipped every tile, having no violation;
 # - a step that routes only unrouted nets stopped with DRT-1231 (a pin without an access point)
 #   on two flops' pins.
-# So the first step takes its scheduled iteration with an offset of 0. It routes every tile
-# again (the trial's: 17,469 violations after it) and leaves the violations for the steps after
-# it, which then run as the schedule has them.
+# So a pass whose first iteration rips up every net (the schedule's iterations 1, 2, 17, 25, ...)
+# takes it with an offset of 0. On the bank that step routed every tile again (17,469 violations
+# after it) and the next, iteration 1 as scheduled, left 3,910. A pass whose first iteration
+# reroutes near violations starts instead with one step that routes only unrouted nets and so
+# checks every tile; that start has not been tried past the bank trial's DRT-1231 above, and
+# top.mk gives the second pass enough iterations that no third should be needed.
 #
 # Environment: ROUTE_PASS_INPUT, ROUTE_PASS_OUTPUT (databases), ROUTE_PASS_FIRST,
 # ROUTE_PASS_ITERATIONS, ROUTE_PASS_REPORT (the router's violation report), ROUTE_PASS_COUNT (a
@@ -37,36 +40,51 @@ foreach name {ROUTE_PASS_INPUT ROUTE_PASS_OUTPUT ROUTE_PASS_FIRST ROUTE_PASS_ITE
   }
 }
 
-# size, offset, maze iterations, route shape cost (x 8), marker cost (x 8 where the schedule
-# gives the shape cost, else x 32), fixed shape cost (x 8), marker decay, rip-up mode, follow
-# guides. Rip-up modes: 0 near violations, 1 every net, 2 nets near violations (wider), 3 only
-# unrouted nets.
-set schedule {
-  {7  0  3  1 S0  1 0.950 1 1} {7 -2  3  1 S1  1 0.950 1 1} {7 -5  3  1 S1  1 0.950 1 1}
-  {7  0  8  1 M1  2 0.950 0 0} {7 -1  8  1 M1  2 0.950 0 0} {7 -2  8  1 M1  2 0.950 0 0}
-  {7 -3  8  1 M1  2 0.950 0 0} {7 -4  8  1 M1  2 0.950 0 0} {7 -5  8  1 M1  2 0.950 0 0}
-  {7 -6  8  1 M1  2 0.950 0 0}
-  {7  0  8  2 M1  3 0.950 0 0} {7 -1  8  2 M1  3 0.950 0 0} {7 -2  8  2 M1  3 0.950 0 0}
-  {7 -3  8  2 M1  3 0.950 0 0} {7 -4  8  2 M1  3 0.950 0 0} {7 -5  8  2 M1  4 0.950 0 0}
-  {7 -6  8  2 M1  4 0.950 0 0} {7 -3  8  1 M1  4 0.950 1 0}
-  {7  0  8  4 M1  4 0.950 0 0} {7 -1  8  4 M1  4 0.950 0 0} {7 -2  8  4 M1 10 0.950 0 0}
-  {7 -3  8  4 M1 10 0.950 0 0} {7 -4  8  4 M1 10 0.950 0 0} {7 -5  8  1 M1 10 0.950 2 0}
-  {7 -6  8  4 M1 10 0.950 0 0} {5 -2  8  1 M1 10 0.950 1 0}
-  {7  0  8  8 M2 10 0.950 0 0} {7 -1  8  8 M2 10 0.950 0 0} {7 -2  8  8 M2 10 0.950 0 0}
-  {7 -3  8  8 M2 10 0.950 0 0} {7 -4  8  1 M1 50 0.950 2 0} {7 -5  8  8 M2 50 0.950 0 0}
-  {7 -6  8  8 M2 50 0.950 0 0} {3 -1  8  1 M1 50 0.950 1 0}
-  {7  0  8 16 M4 50 0.950 0 0} {7 -1  8 16 M4 50 0.950 0 0} {7 -2  8 16 M4 50 0.950 0 0}
-  {7 -3  8  1 M1 50 0.950 2 0} {7 -4  8 16 M4 50 0.950 0 0} {7 -5  8 16 M4 50 0.950 0 0}
-  {7 -6  8 16 M4 100 0.990 0 0} {3 -2  8  1 M1 100 0.990 1 0}
-  {7  0 16 16 M4 100 0.990 0 0} {7 -1 16 16 M4 100 0.990 0 0} {7 -2 16  1 M1 100 0.990 2 0}
-  {7 -3 16 16 M4 100 0.990 0 0} {7 -4 16 16 M4 100 0.990 0 0} {7 -5 16 16 M4 100 0.990 0 0}
-  {7 -6 16 16 M4 100 0.990 0 0} {3  0  8  1 M1 100 0.990 1 0}
-  {7  0 32 32 M8 100 0.999 0 0} {7 -1 32  1 M1 100 0.999 2 0} {7 -2 32 32 M8 100 0.999 0 0}
-  {7 -3 32 32 M8 100 0.999 0 0} {7 -4 32 32 M8 100 0.999 0 0} {7 -5 32 32 M8 100 0.999 0 0}
-  {7 -6 32 32 M8 100 0.999 0 0} {3 -1  8  1 M1 100 0.999 1 0}
-  {7  0 64  1 M1 100 0.999 2 0} {7 -1 64 64 M16 100 0.999 0 0} {7 -2 64 64 M16 100 0.999 0 0}
-  {7 -3 64 64 M16 100 0.999 0 0} {7 -4 64 64 M16 100 0.999 0 0} {7 -5 64 64 M16 100 0.999 0 0}
-  {7 -6 64 64 M16 100 0.999 0 0}
+# The schedule in groups of iterations that differ only in their offsets: size, offsets, maze
+# iterations, route shape cost (x 8), marker cost (x 8 where the schedule gives the shape cost,
+# else x 32), fixed shape cost (x 8), marker decay, rip-up mode, follow guides. Rip-up modes: 0
+# near violations, 1 every net, 2 nets near violations (wider), 3 only unrouted nets.
+set groups {
+  {7 {0}                 3  1 S0   1 0.950 1 1}
+  {7 {-2 -5}             3  1 S1   1 0.950 1 1}
+  {7 {0 -1 -2 -3 -4 -5 -6} 8 1 M1   2 0.950 0 0}
+  {7 {0 -1 -2 -3 -4}     8  2 M1   3 0.950 0 0}
+  {7 {-5 -6}             8  2 M1   4 0.950 0 0}
+  {7 {-3}                8  1 M1   4 0.950 1 0}
+  {7 {0 -1}              8  4 M1   4 0.950 0 0}
+  {7 {-2 -3 -4}          8  4 M1  10 0.950 0 0}
+  {7 {-5}                8  1 M1  10 0.950 2 0}
+  {7 {-6}                8  4 M1  10 0.950 0 0}
+  {5 {-2}                8  1 M1  10 0.950 1 0}
+  {7 {0 -1 -2 -3}        8  8 M2  10 0.950 0 0}
+  {7 {-4}                8  1 M1  50 0.950 2 0}
+  {7 {-5 -6}             8  8 M2  50 0.950 0 0}
+  {3 {-1}                8  1 M1  50 0.950 1 0}
+  {7 {0 -1 -2}           8 16 M4  50 0.950 0 0}
+  {7 {-3}                8  1 M1  50 0.950 2 0}
+  {7 {-4 -5}             8 16 M4  50 0.950 0 0}
+  {7 {-6}                8 16 M4 100 0.990 0 0}
+  {3 {-2}                8  1 M1 100 0.990 1 0}
+  {7 {0 -1}             16 16 M4 100 0.990 0 0}
+  {7 {-2}               16  1 M1 100 0.990 2 0}
+  {7 {-3 -4 -5 -6}      16 16 M4 100 0.990 0 0}
+  {3 {0}                 8  1 M1 100 0.990 1 0}
+  {7 {0}                32 32 M8 100 0.999 0 0}
+  {7 {-1}               32  1 M1 100 0.999 2 0}
+  {7 {-2 -3 -4 -5 -6}   32 32 M8 100 0.999 0 0}
+  {3 {-1}                8  1 M1 100 0.999 1 0}
+  {7 {0}                64  1 M1 100 0.999 2 0}
+  {7 {-1 -2 -3 -4 -5 -6} 64 64 M16 100 0.999 0 0}
+}
+set schedule {}
+foreach group $groups {
+  lassign $group size offsets maze drc marker fixed decay mode guide
+  foreach offset $offsets {
+    lappend schedule [list $size $offset $maze $drc $marker $fixed $decay $mode $guide]
+  }
+}
+if { [llength $schedule] != 65 } {
+  error "route pass: the schedule has [llength $schedule] iterations, not 65"
 }
 set shape_cost 8
 set marker_cost 32
@@ -93,11 +111,17 @@ source [file join [file dirname [info script]] pre_detail_route.tcl]
 file delete $::env(ROUTE_PASS_REPORT) $::env(ROUTE_PASS_COUNT)
 detailed_route -single_step_dr -output_drc $::env(ROUTE_PASS_REPORT) -verbose 1
 
+if { [lindex $schedule $first 7] != 1 } {
+  set start [clock seconds]
+  drt::step_dr {*}[step_args [lreplace [lindex $schedule 0] 7 7 3]]
+  utl::info FLW 796 "route pass: check of the wires read, [drt::detailed_route_num_drvs]\
+    violations, [expr { ([clock seconds] - $start) / 60 }] minutes"
+}
 set done $first
 for { set iteration $first } { $iteration <= $last } { incr iteration } {
   set start [clock seconds]
   set entry [lindex $schedule $iteration]
-  if { $iteration == $first } {
+  if { $iteration == $first && [lindex $entry 7] == 1 } {
     set entry [lreplace $entry 1 1 0]
   }
   drt::step_dr {*}[step_args $entry]

@@ -182,9 +182,11 @@ Open:
   since on bank trials the stock route of a routed database reported DRT-1231 (a pin without an
   access point), a first step at iteration 1's offset crashed the router, and a first step that
   reroutes only near violations found none. On the bank the first step left 17,469 violations
-  (pass 1: 17,053) and the next, iteration 1, 3,910. Top pass 2 (four iterations after that
-  step, fourteen threads) needs about five hours and a session to itself; a first start with
-  `653c59a` was stopped after 65 minutes with no database.
+  (pass 1: 17,053) and the next, iteration 1, 3,910. A pass that would start among the
+  schedule's iterations near violations begins with a step that routes only unrouted nets,
+  which is untried past the bank's DRT-1231, so pass 2 runs on until no violation is left or
+  30 iterations, on fourteen threads: about five hours and a session to itself. A first start
+  of pass 2 with `653c59a` was stopped after 65 minutes with no database.
 - The top's post-route ECO stage (`make top-eco`, `flow/top/eco.mk`, with the bank's
   `flow/bank/eco.tcl`, the top's global route settings and a 320 ps data transition limit) has
   not run to its end. On a copy of route pass 1's database its extraction took 5 minutes, and
