@@ -80,7 +80,7 @@ at ``rebuffer69472/A``). With ``set_max_transition 320`` on the design it finds 
 fill data 230 pins, bank 7's request data 181 and fill data 162, bank 3's fill data 161, bank
 0's 157, bank 4's 151, the taps' registers 112, and 32 ``apb_prdata`` and 26 ``scan_out``
 ports among the rest. This confirms the cause named in ``rcc_top_grt_21.rst``. The top's ECO
-stage (``653c59a``) repairs to that limit (``flow/top/eco_limits.tcl``); the SDCs still set
+stage (``653c59a``) repairs to that limit (``flow/top/eco_edits.tcl``); the SDCs still set
 none, which a rebuild from synthesis would change.
 
 The ECO's first stages on route pass 1's database
@@ -100,18 +100,19 @@ setup, FF hold, the cells' own limits)   -89.3 ps, at SS -40.7 ps; 1,321 slew an
                                          capacitance violations
 Vt swaps and hold chain cuts             none: 842 paths under the 20 ps setup margin,
                                          no hold buffer on them to cut
-``repair_design`` with the 320 ps limit  about 1,850 nets checked a minute (54,000 of
-                                         175,000 after 55 minutes, 70 buffers): each
-                                         repaired net routes the dirty nets again in
-                                         the overflowed global route grid
+``repair_design`` with the 320 ps limit  171,000 of 175,571 nets after 61 minutes
+                                         (3,023 buffers, 418 cells resized, 2,297 nets
+                                         repaired), when the trial was stopped; the
+                                         first 54,000 took 55 minutes. Each repaired
+                                         net routes the dirty nets again in the
+                                         overflowed global route grid
                                          (``FastRouteCore::mazeRouteMSMD`` under
                                          ``updateDirtyRoutes``, read from the process's
                                          stack three times)
 ======================================= ============================================
 
-On the bank the same step takes 0.2 minutes. At the top it would take over an hour and a half
-before setup and hold repair start, so the stage as it stands does not fit a session together
-with its reroute. Two ways out, neither tried yet: estimate the changed nets from placement
-during the repair instead of from incremental global routes (a switch in ``eco.tcl``, whose
-bank rounds must then reproduce their databases), or remove the global route's overflow first.
-(The trial's end is in the closing paragraph.)
+On the bank the same step takes 0.2 minutes, and at the top the setup and hold repairs after
+it would route dirty nets the same way. The top's ECO now takes its estimates of changed nets
+from placement (``flow/top/eco_edits.tcl``): nets that the repair leaves alone keep their
+extracted parasitics. A second trial of the repair stage with that change, on the same
+extraction, was started at the end. (The trial's end is in the closing paragraph.)

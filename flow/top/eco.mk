@@ -19,8 +19,8 @@ export ECO_REROUTE    = changed
 # FASTROUTE_TCL. eco_routing.tcl gives it the platform's and then the top's own.
 export FASTROUTE_TCL  = $(TOP_FLOW)/eco_routing.tcl
 
-# The data transition limit of the repair (eco_limits.tcl).
-export ECO_EDITS      = $(TOP_FLOW)/eco_limits.tcl
+# The repair's data transition limit and its estimates of changed nets (eco_edits.tcl).
+export ECO_EDITS      = $(TOP_FLOW)/eco_edits.tcl
 
 # MARGINS (ps), as the bank's first round.
 export ECO_SETUP_MARGIN      = 20

@@ -191,12 +191,12 @@ Open:
   `flow/bank/eco.tcl`, the top's global route settings and a 320 ps data transition limit) has
   not run to its end. On a copy of route pass 1's database its extraction took 5 minutes, and
   before repair setup read -381.3 ps at SS and hold -89.3 ps at FF, with 1,321 slew violations
-  against the cells' own limits. Its `repair_design` checked about 1,850 nets a minute, because
-  each repaired net routes the dirty nets again in the overflowed global route grid; it would
-  take over an hour and a half before setup and hold repair start (the bank's takes 0.2
-  minutes). The changed nets need placement estimates during the repair at the top, or the
-  global route needs its overflow removed first. The summary table of the script is headed
-  "rcc_bank ECO" at the top too.
+  against the cells' own limits. Its `repair_design` had checked 171,000 of 175,571 nets after
+  61 minutes (3,023 buffers), because each repaired net routed the dirty nets again in the
+  overflowed global route grid (the bank's takes 0.2 minutes). The top's ECO now estimates the
+  changed nets from placement (`flow/top/eco_edits.tcl`); a trial of that is in
+  `runs/rcc_top_route_21.rst`. The summary table of the script is headed "rcc_bank ECO" at the
+  top too.
 - The top's SDCs set no data transition limit, and the bank's views give their input pins none:
   on run 21's global routes 343 cell inputs exceed their Liberty limit, and with 320 ps set on
   the design 1,951 pins do, mostly the banks' fill and request inputs (up to 2.46 ns at
