@@ -235,7 +235,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 # bank's ECO script. The ECO reads the router's own 5_3_fillcell, so it can run again, and its
 # result takes the place of 5_route.
 TOP_ECO_SCRIPT = $(TOP_SOURCES_DIR)/flow/bank/eco.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW_DIR)/eco.mk $(TOP_FLOW_DIR)/eco_routing.tcl $(TOP_FLOW_DIR)/eco_limits.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW_DIR)/eco.mk $(TOP_FLOW_DIR)/eco_routing.tcl $(TOP_FLOW_DIR)/eco_edits.tcl \
                  $(TOP_FLOW_DIR)/pre_global_route.tcl $(TOP_FLOW_DIR)/off_banks.tcl $(TOP_ECO_SCRIPT)
 
 $(TOP_STAMPS)/eco.key: FORCE_TOP $(TOP_RESULTS)/5_route.odb

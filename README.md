@@ -24,8 +24,8 @@ passes that each write their database. Run 21's pass 1, the router's first itera
 (`runs/rcc_top_route_21.rst`). Later passes step through the router's own schedule, since a
 stock route of a routed database restarts it (`653c59a`); on bank trials that works, at the cost
 of one extra iteration a pass, and top pass 2 (about five hours) has not run. The top's
-post-route ECO stage exists (`make top-eco`) but its repair is far too slow at the top (see
-Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
+post-route ECO stage exists (`make top-eco`) and has not run to its end; its first repair was
+slow at the top, and the change for that is on trial (see Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
 is corrected in `runs/rcc_top_grt_21.rst`. RTL freeze is not declared. Figures are from commits
 `1271674` (top run 21's placement and tree), `971a0bc` (its global route), `a0d44e6` (its route
 pass 1), `653c59a` (the route and ECO trials), `b76023c` (top run 20) and `43e6af6` (bank run 20),
