@@ -46,8 +46,8 @@ single step rerouting near violations, offset    ended at once with 0 violations
                                                  skipped the tiles and counted 865 of the
                                                  17,000 or so, a count that is not the design's
 single step with iteration 1's settings at       17,469 violations in 65 minutes (three
-offset 0, then iteration 1 as scheduled          threads, beside other runs), then 3,910 in
-                                                 53 minutes
+offset 0, then iterations 1 to 4 as scheduled    threads, beside other runs); then 3,910 (53
+                                                 minutes), 3,195 (42), 664 (23) and 402 (4)
 =============================================== ============================================
 
 The router counts a session's first step as its iteration 0, which starts its workers at the
@@ -55,8 +55,8 @@ die's corner and routes every tile. So passes after the first run ``route_contin
 steps through the schedule from the first iteration that no earlier pass ran, the first of them
 with an offset of 0. That step costs one iteration more a pass, and on the bank it left about as
 many violations as the pass before (17,469 against 17,053); the steps after it then run as the
-schedule has them (3,910 after iteration 1; the stock route's second iteration on bank run 20's
-trial is not recorded for comparison).
+schedule has them and converge (402 after iteration 4; the stock route's later iterations on
+bank run 20's global routes are not recorded for comparison).
 
 Top route pass 2 was started with ``653c59a`` (a step at offset 0 and then iteration 2, twelve
 threads) and stopped after 65 minutes, 10% into its first step, once the bank trial had shown
@@ -114,5 +114,25 @@ Vt swaps and hold chain cuts             none: 842 paths under the 20 ps setup m
 On the bank the same step takes 0.2 minutes, and at the top the setup and hold repairs after
 it would route dirty nets the same way. The top's ECO now takes its estimates of changed nets
 from placement (``flow/top/eco_edits.tcl``): nets that the repair leaves alone keep their
-extracted parasitics. A second trial of the repair stage with that change, on the same
-extraction, was started at the end. (The trial's end is in the closing paragraph.)
+extracted parasitics. A second trial ran the repair stage with that change (``d3435a8``) on the
+same extraction, four threads:
+
+======================================= ============================================
+global route, figures before, port       48.1 minutes, the same figures as the first
+paths                                    trial
+``repair_design`` with the 320 ps limit  1.2 minutes: 2,353 slew and 8 capacitance
+                                         violations found, 3,319 buffers, 427 cells
+                                         resized
+setup repair (margin 20 ps)              3.9 minutes: WNS +20.3 ps on the repair's own
+                                         estimate, 5 buffers, 72 cells resized
+hold repair (margin 3 ps)                2.8 minutes: 4,272 endpoints, 1,018 hold
+                                         buffers, WNS +3.0 ps on its estimate
+changes                                  6,685 cells added, 459 resized, 193 Vt swaps;
+                                         13,142 nets to route again
+======================================= ============================================
+
+So the data transition limit mended the setup misses at the banks' fill inputs, as the probe
+above suggested, and the whole repair took under 10 minutes. The figures are the repair's
+estimates on a route with 95,933 violations; the stage's incremental global route was running
+when the session ended, and its detailed route, which needs a clean route to start from, was
+not run. The stage is to run again on the routed top.

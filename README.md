@@ -23,12 +23,15 @@ passes that each write their database. Run 21's pass 1, the router's first itera
 52 min on eight threads and left 95,933 violations, spread along the spine and mostly on M2
 (`runs/rcc_top_route_21.rst`). Later passes step through the router's own schedule, since a
 stock route of a routed database restarts it (`653c59a`); on bank trials that works, at the cost
-of one extra iteration a pass, and top pass 2 (about five hours) has not run. The top's
+of one extra iteration a pass, and top pass 2 (up to 30 iterations, about five hours) has not
+run. The top's
 post-route ECO stage exists (`make top-eco`) and has not run to its end; its first repair was
-slow at the top, and the change for that is on trial (see Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
+slow at the top; with placement estimates for changed nets its repair took under 10 minutes
+on route pass 1's database and reached setup +20.3 ps and hold +3.0 ps on its own estimates
+(see Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
 is corrected in `runs/rcc_top_grt_21.rst`. RTL freeze is not declared. Figures are from commits
 `1271674` (top run 21's placement and tree), `971a0bc` (its global route), `a0d44e6` (its route
-pass 1), `653c59a` (the route and ECO trials), `b76023c` (top run 20) and `43e6af6` (bank run 20),
+pass 1), `653c59a` and `d3435a8` (the ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6` (bank run 20),
 and the runs named beside them.
 
 ## Targets and results
@@ -182,7 +185,7 @@ Open:
   since on bank trials the stock route of a routed database reported DRT-1231 (a pin without an
   access point), a first step at iteration 1's offset crashed the router, and a first step that
   reroutes only near violations found none. On the bank the first step left 17,469 violations
-  (pass 1: 17,053) and the next, iteration 1, 3,910. A pass that would start among the
+  (pass 1: 17,053), and iterations 1 to 4 after it left 3,910, 3,195, 664 and 402. A pass that would start among the
   schedule's iterations near violations begins with a step that routes only unrouted nets,
   which is untried past the bank's DRT-1231, so pass 2 runs on until no violation is left or
   30 iterations, on fourteen threads: about five hours and a session to itself. A first start
@@ -194,9 +197,11 @@ Open:
   against the cells' own limits. Its `repair_design` had checked 171,000 of 175,571 nets after
   61 minutes (3,023 buffers), because each repaired net routed the dirty nets again in the
   overflowed global route grid (the bank's takes 0.2 minutes). The top's ECO now estimates the
-  changed nets from placement (`flow/top/eco_edits.tcl`); a trial of that is in
-  `runs/rcc_top_route_21.rst`. The summary table of the script is headed "rcc_bank ECO" at the
-  top too.
+  changed nets from placement (`flow/top/eco_edits.tcl`, `d3435a8`). On the same extraction
+  its repair then took under 10 minutes: 3,319 buffers for slew, setup +20.3 ps and hold +3.0
+  ps on the repair's own estimates (1,018 hold buffers for 4,272 endpoints), 13,142 nets to
+  route again. These are estimates on a route with 95,933 violations; the stage's detailed
+  route was not run. The summary table of the script is headed "rcc_bank ECO" at the top too.
 - The top's SDCs set no data transition limit, and the bank's views give their input pins none:
   on run 21's global routes 343 cell inputs exceed their Liberty limit, and with 320 ps set on
   the design 1,951 pins do, mostly the banks' fill and request inputs (up to 2.46 ns at
