@@ -26,6 +26,10 @@ set_load 10 [all_outputs]
 # The enables of the 256-bit registers and the scan enable fan out to hundreds of pins or more.
 # The limit has repair split them, and the clock tree must keep to it too.
 set_max_fanout 32 [current_design]
+# Data transitions are held to the 320 ps that the cells' Liberty gives their own inputs. The
+# banks' views give their input pins no limit, so without this a fill bus that crosses two
+# banks reached 2.46 ns at the bank pins and no repair buffered it (rcc_top run 21).
+set_max_transition 320 [current_design]
 
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

@@ -4,14 +4,12 @@
 # the script's list of estimated nets.
 
 # DATA TRANSITION LIMIT
-# The top's SDCs set no max_transition for data, and the bank's views give their input pins no
-# limit, so nothing bounds the slew at a bank's input pin. On top run 21's global routes
-# (estimate_parasitics -global_routing, after the stage's repair) the fill inputs of banks 6
-# and 7 reached 2.4 ns behind one buffer and 840 um of wire, and set the stage's 97 setup misses
-# (runs/rcc_top_grt_21.rst). With the 320 ps that the cells' Liberty gives their own inputs set
-# on the whole design, 1,951 pins were over it, against 343 cell inputs without it; most of the
-# rest are the banks' fill and request inputs. The repair works to that limit, and the
-# database's SDC keeps it.
+# The top's SDCs hold data transitions to 320 ps, the limit that the cells' Liberty gives their
+# own inputs, since the bank's views give their input pins none. Databases built before that
+# limit was in the SDCs lack it: on top run 21's global routes the fill inputs of banks 6 and 7
+# reached 2.4 ns behind one buffer and 840 um of wire, and 1,951 pins were over 320 ps
+# (runs/rcc_top_grt_21.rst, runs/rcc_top_route_21.rst). The repair works to that limit in
+# either case, and setting it again here is harmless.
 set_max_transition 320 [current_design]
 
 # ESTIMATES OF CHANGED NETS
