@@ -177,13 +177,18 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.key
 # iteration that no earlier pass ran. A pass whose input has no violation left copies it. The
 # last pass's database goes on to fill. A pass's key holds the key before it, so added passes
 # leave earlier ones current. Each pass has its thread count in its key. A later pass's first
-# step routes every tile again (route_continue.tcl) and costs about one iteration more, and a
-# pass that starts among the schedule's iterations near violations has an untried start, so the
-# second pass runs on until no violation is left or 30 iterations, on fourteen threads with
-# nothing else beside it: about five hours by the bank's ratio of whole route to first iteration.
-TOP_ROUTE_PASSES      = 1 2
-TOP_ROUTE_ITERATIONS  = 1 30
-TOP_ROUTE_PASS_CORES  = 8 14
+# step routes every tile again (route_continue.tcl), and a pass that starts among the schedule's
+# iterations near violations has an untried start (on the bank that start's check step stopped
+# with DRT-1231). So the passes break only before the schedule's iterations that rip up every
+# net (1, 17, 25, 33 and on): pass 2 runs iterations 1 to 16 and pass 3 iterations 17 to 46, each
+# ending early once no violation is left, and each on fourteen threads with nothing beside it.
+# The schedule rips up every net at iteration 17 anyway, so pass 3's start costs only its pin
+# access, and pass 2 leaves a database that a working session can hold (bank trial: iterations 1
+# to 4 took 53, 42, 23 and 4 minutes on three threads; top run 21's first iteration, 1 hour 52
+# minutes on eight).
+TOP_ROUTE_PASSES      = 1 2 3
+TOP_ROUTE_ITERATIONS  = 1 16 30
+TOP_ROUTE_PASS_CORES  = 14 14 14
 TOP_ROUTE_LAST        = $(lastword $(TOP_ROUTE_PASSES))
 TOP_ROUTE_LOGS        = $(TOP_BUILD)/orfs/logs/asap7/rcc_top/base
 TOP_ROUTE_REPORTS     = $(TOP_BUILD)/orfs/reports/asap7/rcc_top/base
