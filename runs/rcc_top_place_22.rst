@@ -56,3 +56,35 @@ cells up to 85.9 um, most of them off the banks (``off_banks.tcl``), after ``rep
 run, which lengthened the nets of the buffers it had placed. The global route stage's
 ``repair_design`` works to the same limit on global-route parasitics; the placement stage was not
 run again.
+
+A trial of the later stages on the placed bank's abstract
+---------------------------------------------------------
+
+While the bank was rebuilt, a copy of run 22's build folder in a scratch folder ran the tree and
+global route stages (ORFS ``do-cts`` and ``do-5_1_grt`` with the top's settings, four threads)
+on the placed bank's abstract instead of the routed bank's views. That abstract has no clock tree
+inside the bank, so the top's tree balances against a bank latency that the routed bank does not
+have, and the figures below say nothing of the real run's timing; they are kept for run times and
+for the global route's congestion.
+
+============================== ==============================================================
+tree stage                     52 min; before its setup repair 1,391 endpoints failed; after
+                               it setup -80.0 ps on 793 at SS, hold at FF -136.9 ps on 1,137
+                               after 5,683 hold buffers (18,304 endpoints failed hold before);
+                               178,546 cells, SLVT 15.7%
+global route: pin access       39 min
+global route: route            32 min; overflow 4,783 after ten extra iterations (M2 749,
+                               M3 72, M4 653, M5 58, M6 3,223, M7 28), against 1,326 in run
+                               21 on the real tree
+global route: repair           ``repair_design`` still running after 85 minutes (171,000 nets
+                               checked, 1,378 buffers), slow as the top's ECO trial was on
+                               run 21
+============================== ==============================================================
+
+Of the overflow, 4,625 is horizontal and 4,602 of that lies within x 100 to 250 um and y 400
+to 500 um, where the horizontal channel between banks 4 and 5 and banks 6 and 7 meets the
+blocked channel between the west arm's columns (binned from the stage's congestion report).
+The nets there are mostly ``egr_data`` and ``miss_region`` of the west banks and unnamed repair
+nets. Run 21 had its overflow in the same place, less of it; whether the trial's 5,683 hold
+buffers, placed for a clock that the real views do not give, account for the difference was not
+read.

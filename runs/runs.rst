@@ -14,7 +14,8 @@ of ``177192a`` with the ECO stage; run 16 reroutes the nets of a fault left, and
 empty build folder, adds the cell move and repeats run 15 up to the ECO; run 18, again from an
 empty build folder, adds the obstruction round; run 19 is run 18's routed database with the
 ECO routing every signal net from scratch, signed off with three misses; run 20 adds the ECO's
-fix round on run 19's result. The top's rows are
+fix round on run 19's result; run 21 is run 20 rebuilt from an empty build folder after the
+earlier folder was lost, with the same tree database and first ECO round. The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
@@ -31,7 +32,8 @@ chains in SLVT; its detailed route row counts the router's violations after its 
 iteration. Run 21 is run 20 rebuilt in the main build folder, with byte-identical placement and
 tree databases, and the global route stage's setup repair of ``971a0bc``; its global route row
 is read by a probe from the stage's database, and its route pass row counts the router's
-violations after the first pass. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
+violations after the first pass. Run 22, from an empty build folder, adds the 320 ps data
+transition limit to the SDCs. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
 
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC    Area (um2) Record
@@ -91,6 +93,10 @@ rcc_bank 19 ECO routed from    -36.1     -0.04  +3.9                      0     
                                          ns
 rcc_bank 20 ECO fix round      +17.3     0      +3.9                      0                 rcc_bank_eco_20.rst
             sign-off           +16.2     0      +3.9                      0
+rcc_bank 21 tree (rebuilt,      n/a       n/a    n/a    n/a       n/a      n/a    23,254     rcc_bank_21.rst
+            same database)
+            ECO first round    -36.1     -0.04  +3.9                      0
+                                         ns
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a    281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a    281,381    rcc_top_place_6.rst
@@ -165,5 +171,7 @@ rcc_top 21  placed, main       -3.2      -6.2   +5.2   n/a       152,266  n/a   
             (probe)
             route pass 1                                                  95,933            rcc_top_route_21.rst
             (first iteration)
+rcc_top 22  placed, data       -0.0      -0.0   +5.3   0.133     154,877  n/a    295,897    rcc_top_place_22.rst
+            limit in the SDCs            ps
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 

@@ -12,27 +12,31 @@ an APB4 register file.
 
 The design is **not signed off** as a whole. The partition is: bank run 20 ends `SIGNOFF PASS`
 (27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). The top is not
-routed, has no GDS and has had no whole sign-off run. Top run 21 rebuilt top run 20 in the main
-build folder: its placement and tree databases are byte-identical to run 20's, whose tree
-brings all eight banks within 16.4 ps of the top's mean at both corners. Its global route stage
-now repairs slew and setup and leaves hold for after routing (`971a0bc`): on global-route
-parasitics setup fails on 97 endpoints (worst -378.7 ps, bank 6's and 7's fill inputs, whose
-nets run about 840 um with no transition limit at the bank pins) and hold at FF on 3,912 (worst
--84.5 ps), with 1,326 of overflow (`runs/rcc_top_grt_21.rst`). The detailed route runs in
-passes that each write their database. Run 21's pass 1, the router's first iteration, took 1 h
-52 min on eight threads and left 95,933 violations, spread along the spine and mostly on M2
-(`runs/rcc_top_route_21.rst`). Later passes step through the router's own schedule, since a
-stock route of a routed database restarts it (`653c59a`); on bank trials that works, at the cost
-of one extra iteration a pass, and top pass 2 (up to 30 iterations, about five hours) has not
-run. The top's
-post-route ECO stage exists (`make top-eco`) and has not run to its end; its first repair was
-slow at the top; with placement estimates for changed nets its repair took under 10 minutes
-on route pass 1's database and reached setup +20.3 ps and hold +3.0 ps on its own estimates
-(see Open). An earlier claim that the clock tree's nets detour widely at global routing was wrong and
-is corrected in `runs/rcc_top_grt_21.rst`. RTL freeze is not declared. Figures are from commits
-`1271674` (top run 21's placement and tree), `971a0bc` (its global route), `a0d44e6` (its route
-pass 1), `653c59a` and `d3435a8` (the ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6` (bank run 20),
-and the runs named beside them.
+routed, has no GDS and has had no whole sign-off run.
+
+The build folder was lost before the latest session, so every result is being built again from
+the committed files. Bank run 21 is run 20 rebuilt: its tree database is byte for byte the
+earlier one and its first ECO round gave run 19's figures (`runs/rcc_bank_21.rst`); its fix
+round, final stage and views had not ended when the session closed, so run 20's sign-off
+figures stand for the bank's flow but no database of it exists now. Top run 22 adds a 320 ps
+data transition limit to the top's SDCs (`da8bd7d`), because the banks' views give their inputs
+no limit and a fill bus crossing two banks had reached 2.46 ns at the pins in run 21. It placed
+at -0.0 ps on one endpoint with 154,877 cells (`runs/rcc_top_place_22.rst`); its tree waits for
+the bank's views.
+
+From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
+ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
+(worst -378.7 ps, the fill inputs that the data limit is for) and hold at FF on 3,912 (worst
+-84.5 ps), with 1,326 of overflow (`runs/rcc_top_grt_21.rst`). Its route pass 1, the router's
+first iteration, took 1 h 52 min on eight threads and left 95,933 violations along the spine,
+mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router's own schedule
+(`653c59a`), and now break only before iterations that rip up every net (`5d971b8`): pass 2
+runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
+(`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
+from commits `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
+tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
+ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
+(bank run 20), and the runs named beside them.
 
 ## Targets and results
 
@@ -49,8 +53,8 @@ and the runs named beside them.
 | Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
 | Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
-| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 18.1% placed and 16.6% after the tree (run 20; run 19: 18.5% and 16.7%) | bank run 20, top runs 19 and 20 |
-| Top placed at SS | slack at least 0 | -3.2 ps, 2 endpoints, a merge register into port 1's response (estimated wires; run 19: -3.7 ps, 8; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
+| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 17.8% placed (run 22), 16.6% after the tree (run 20) | bank run 20, top runs 20 and 22 |
+| Top placed at SS | slack at least 0 | -0.0 ps, 1 endpoint, a merge register into port 0's response, with the 320 ps data limit in the SDCs (estimated wires; runs 20 and 21 without it: -3.2 ps, 2; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 22, `runs/rcc_top_place_22.rst`; runs 20 and 21, `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
@@ -187,9 +191,12 @@ Open:
   reroutes only near violations found none. On the bank the first step left 17,469 violations
   (pass 1: 17,053), and iterations 1 to 4 after it left 3,910, 3,195, 664 and 402. A pass that would start among the
   schedule's iterations near violations begins with a step that routes only unrouted nets,
-  which is untried past the bank's DRT-1231, so pass 2 runs on until no violation is left or
-  30 iterations, on fourteen threads: about five hours and a session to itself. A first start
-  of pass 2 with `653c59a` was stopped after 65 minutes with no database.
+  which is untried past the bank's DRT-1231. So the passes break only before the schedule's
+  iterations that rip up every net (`5d971b8`): pass 2 runs iterations 1 to 16 and pass 3
+  iterations 17 to 46, each ending once no violation is left, all three on fourteen threads.
+  Pass 2's length at the top is not known (on the bank's ratio, about three to four hours). A
+  first start of a 30-iteration pass 2 with `653c59a` was stopped after 65 minutes with no
+  database. None of the passes has run on run 22.
 - The top's post-route ECO stage (`make top-eco`, `flow/top/eco.mk`, with the bank's
   `flow/bank/eco.tcl`, the top's global route settings and a 320 ps data transition limit) has
   not run to its end. On a copy of route pass 1's database its extraction took 5 minutes, and
@@ -202,12 +209,14 @@ Open:
   ps on the repair's own estimates (1,018 hold buffers for 4,272 endpoints), 13,142 nets to
   route again. These are estimates on a route with 95,933 violations; the stage's detailed
   route was not run. The summary table of the script is headed "rcc_bank ECO" at the top too.
-- The top's SDCs set no data transition limit, and the bank's views give their input pins none:
-  on run 21's global routes 343 cell inputs exceed their Liberty limit, and with 320 ps set on
-  the design 1,951 pins do, mostly the banks' fill and request inputs (up to 2.46 ns at
-  `u_bank6/fill_data[206]`, whose driver sees 77.8 ps). Only the ECO's repair works to the
-  limit; sign-off checks the SDC's limits, so the banks' inputs are held to none there until
-  the SDCs carry it, which rebuilds the top from synthesis.
+- The top's SDCs now hold data transitions to 320 ps in both modes (`da8bd7d`), since the
+  bank's views give their input pins no limit: on run 21's global routes 1,951 pins were over
+  320 ps, mostly the banks' fill and request inputs (up to 2.46 ns at `u_bank6/fill_data[206]`,
+  whose driver sees 77.8 ps). Run 22's placement found 1,020 slew violations on its estimates and
+  put 1,314 buffers on them, but detailed placement then moved cells up to 86 um, most of them
+  off the banks, and a probe still read 649 pins over the limit on
+  placement estimates (`runs/rcc_top_place_22.rst`); the global route stage's repair works to
+  the same limit, and has not run on run 22.
 - Top run 21 on global-route parasitics (`runs/rcc_top_grt_21.rst`): setup fails on 97
   endpoints at bank 6's and 7's fill inputs (worst -378.7 ps). Each such net runs about 840 um
   behind one buffer, with 2.4 ns of slew at the bank pins, and no repair buffered it; the top's
@@ -221,6 +230,15 @@ Open:
   half perimeter. Among two-pin nets only 3 of 40 clock nets detour in run 19 and 2 of 46 in run
   20, though the partition clock chains' nets are among them (91 um between repeaters, up to
   300 um routed). Routing the clock on M2 to M7 made hold worse (8,573 endpoints, -183.2 ps).
+- Bank hold at FF is +3.9 ps in the bank's own sign-off (run 20), and the bank's ECO repairs hold
+  to a 3 ps margin. Flat timing across levels can read hold inside a block a few picoseconds
+  worse than the block alone does, so the flat timing check may find bank-internal hold misses
+  that the partition's sign-off passes. It has not run, since it needs the routed top.
+- A rebuild from an empty folder is long: bank run 21 took about four hours on eight threads,
+  beside other runs, from synthesis to the end of its first ECO round (detailed route 1 h 54 min,
+  the ECO's route of every signal net 1 h 35 min), and its fix round about an hour more. The
+  top's tree and global route stages need the bank's views, so a session that starts from an
+  empty folder ends before the top's detailed route.
 - Bank 6's region miss into the allocator fails setup by 33.4 ps after the tree stage: its pin
   buffer drives the whole 218 um crossing of bank 4 alone, and the signal then fans out to 42
   entry registers 150 um further on. A register at that crossing is an RTL change, which has
