@@ -21,7 +21,15 @@ ECO, first round                1 h 42 min   before repair setup -59.2 ps, hold 
                                              again (16,609 faults after the first
                                              iteration), 0 faults; after it setup -36.1 ps, hold
                                              +3.9 ps, 3 slew violations, as run 19
+ECO, fix round                  1 h 10 min   108 swaps (106 by Vt), 2 cells added, 211 nets;
+                                             the first route stopped after 20.6 min with
+                                             DRT-1231 on the same SE pin as run 20's, and
+                                             the second ended with 0 faults; setup +17.3
+                                             ps, hold at FF +3.9 ps, no slew violation
 =============================== ============ =================================================
 
-Every figure so far is run 19's and run 20's (``rcc_bank_eco_19.rst``, ``rcc_bank_eco_20.rst``),
+The final stage and the views were running when the session closed, so bank run 21 has no
+GDS, views or sign-off run yet.
+
+Every figure is run 19's and run 20's (``rcc_bank_eco_19.rst``, ``rcc_bank_eco_20.rst``),
 and the first iteration's count is that of bank run 20's route (17,053).

@@ -76,9 +76,9 @@ global route: pin access       39 min
 global route: route            32 min; overflow 4,783 after ten extra iterations (M2 749,
                                M3 72, M4 653, M5 58, M6 3,223, M7 28), against 1,326 in run
                                21 on the real tree
-global route: repair           ``repair_design`` still running after 85 minutes (171,000 nets
-                               checked, 1,378 buffers), slow as the top's ECO trial was on
-                               run 21
+global route: repair           ``repair_design`` 1 h 43 min (1,500 buffers in 1,142 nets, 81
+                               cells resized), against 35 minutes in run 21's stage; its
+                               setup repair had not ended when the session closed
 ============================== ==============================================================
 
 Of the overflow, 4,625 is horizontal and 4,602 of that lies within x 100 to 250 um and y 400

@@ -97,6 +97,7 @@ rcc_bank 21 tree (rebuilt,      n/a       n/a    n/a    n/a       n/a      n/a  
             same database)
             ECO first round    -36.1     -0.04  +3.9                      0
                                          ns
+            ECO fix round      +17.3     0      +3.9                      0
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a    281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a    281,381    rcc_top_place_6.rst

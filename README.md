@@ -16,9 +16,10 @@ routed, has no GDS and has had no whole sign-off run.
 
 The build folder was lost before the latest session, so every result is being built again from
 the committed files. Bank run 21 is run 20 rebuilt: its tree database is byte for byte the
-earlier one and its first ECO round gave run 19's figures (`runs/rcc_bank_21.rst`); its fix
-round, final stage and views had not ended when the session closed, so run 20's sign-off
-figures stand for the bank's flow but no database of it exists now. Top run 22 adds a 320 ps
+earlier one, and its two ECO rounds gave run 19's and run 20's figures (fix round: setup +17.3
+ps, hold +3.9 ps; `runs/rcc_bank_21.rst`). Its final stage and views were still running when the
+session closed, so run 20's sign-off stands for the bank's flow, but no GDS or views of it exist
+now. Top run 22 adds a 320 ps
 data transition limit to the top's SDCs (`da8bd7d`), because the banks' views give their inputs
 no limit and a fill bus crossing two banks had reached 2.46 ns at the pins in run 21. It placed
 at -0.0 ps on one endpoint with 154,877 cells (`runs/rcc_top_place_22.rst`); its tree waits for
@@ -239,6 +240,11 @@ Open:
   the ECO's route of every signal net 1 h 35 min), and its fix round about an hour more. The
   top's tree and global route stages need the bank's views, so a session that starts from an
   empty folder ends before the top's detailed route.
+- The global route stage's `repair_design` may take far longer with the data limit: in run 22's
+  trial on the placed bank's abstract it took 1 h 43 min (1,500 buffers), against 35 minutes in
+  run 21's stage, each repair routing the dirty nets again in a grid with 4,783 of overflow
+  (`runs/rcc_top_place_22.rst`). The top's ECO estimates changed nets from placement for this
+  reason; the global route stage does not.
 - Bank 6's region miss into the allocator fails setup by 33.4 ps after the tree stage: its pin
   buffer drives the whole 218 um crossing of bank 4 alone, and the signal then fans out to 42
   entry registers 150 um further on. A register at that crossing is an RTL change, which has
