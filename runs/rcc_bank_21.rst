@@ -28,8 +28,9 @@ ECO, fix round                  1 h 10 min   108 swaps (106 by Vt), 2 cells adde
                                              ps, hold at FF +3.9 ps, no slew violation
 =============================== ============ =================================================
 
-The final stage and the views were running when the session closed, so bank run 21 has no
-GDS, views or sign-off run yet.
+The final stage and the views (LEF, Liberty at SS, FF and TT one corner a session, netlist,
+SPEF, SDC, GDS) ended 11 minutes after the fix round. Bank run 21 has had no sign-off run; the
+top's tree stage started on its views as the session closed.
 
 Every figure is run 19's and run 20's (``rcc_bank_eco_19.rst``, ``rcc_bank_eco_20.rst``),
 and the first iteration's count is that of bank run 20's route (17,053).

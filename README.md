@@ -17,13 +17,12 @@ routed, has no GDS and has had no whole sign-off run.
 The build folder was lost before the latest session, so every result is being built again from
 the committed files. Bank run 21 is run 20 rebuilt: its tree database is byte for byte the
 earlier one, and its two ECO rounds gave run 19's and run 20's figures (fix round: setup +17.3
-ps, hold +3.9 ps; `runs/rcc_bank_21.rst`). Its final stage and views were still running when the
-session closed, so run 20's sign-off stands for the bank's flow, but no GDS or views of it exist
-now. Top run 22 adds a 320 ps
+ps, hold +3.9 ps; `runs/rcc_bank_21.rst`), and its final database, GDS and views were written.
+It has had no sign-off run of its own; run 20's sign-off stands for the same flow. Top run 22 adds a 320 ps
 data transition limit to the top's SDCs (`da8bd7d`), because the banks' views give their inputs
 no limit and a fill bus crossing two banks had reached 2.46 ns at the pins in run 21. It placed
-at -0.0 ps on one endpoint with 154,877 cells (`runs/rcc_top_place_22.rst`); its tree waits for
-the bank's views.
+at -0.0 ps on one endpoint with 154,877 cells (`runs/rcc_top_place_22.rst`); its tree stage
+started on bank run 21's views as the session closed.
 
 From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
 ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
