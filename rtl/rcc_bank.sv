@@ -483,6 +483,7 @@ module rcc_bank #(
     .s2_missed          (s2_missed),
     .s2_update          (s2_update),
     .s2_filled          (s2_filled),
+    .s2_missing         (event_miss || event_region_miss),
     .s2_entry           (s2_entry),
     .s2_state           (s2_state),
     .s2_way             (s2_way),

@@ -301,10 +301,15 @@ module rcc_bank_lookup (
   // INIT SWEEP
   logic [6:0]  init_count;
 
-  // INSTALL REGISTER
-  logic        install_waiting;
-  logic [23:0] install_entry;
-  logic        install_take;
+  // INSTALL QUEUE
+  logic [3:0][23:0] install_queue;
+  logic [1:0]       install_head;
+  logic [1:0]       install_tail;
+  logic [2:0]       install_count;
+  logic [2:0]       install_count_next;
+  logic             install_waiting;
+  logic [23:0]      install_entry;
+  logic             install_take;
 
   // MERGE PIPELINE
   logic        merge_commit;
@@ -809,6 +814,8 @@ module rcc_bank_lookup (
       end else if (s2_older_same) begin
         s2_state = ENTRY_WAIT_LINE;
         credit_return = 1'b1;
+        event_region_miss = !region_owned;
+        event_miss = region_owned && !line_hit;
       end else if (!region_owned) begin
         s2_state = ENTRY_PARKED;
         credit_return = 1'b1;
@@ -967,32 +974,40 @@ module rcc_bank_lookup (
     end
   end
 
-  // INSTALL REGISTER
-  // An install waits here for a cycle with an empty lookup register. Issue
-  // stops while it waits, so the lookup register empties and the install is
-  // written at most three cycles after it arrived. The allocator sends two
-  // installs at least four cycles apart, because its engine takes one event
-  // every two cycles and always has another event between two installs.
+  // INSTALL QUEUE
+  // The port takes an install in any cycle. Installs wait here, oldest first,
+  // for cycles with an empty lookup register. Issue stops while one waits, so
+  // the lookup register is empty within three cycles, and from then on the
+  // queue writes one install a cycle, as fast as the port brings them. Four
+  // entries hold the installs that arrive during those three cycles.
+  assign install_count_next = install_count + {2'd0, install_valid} - {2'd0, install_take};
+  assign install_entry = install_queue[install_head];
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      install_head <= 2'd0;
+      install_tail <= 2'd0;
+      install_count <= 3'd0;
       install_waiting <= 1'b0;
-    end else if (install_valid) begin
-      install_waiting <= 1'b1;
-    end else if (install_take) begin
-      install_waiting <= 1'b0;
+    end else begin
+      install_head <= install_head + {1'b0, install_take};
+      install_tail <= install_tail + {1'b0, install_valid};
+      install_count <= install_count_next;
+      install_waiting <= install_count_next != 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (install_valid) begin
-      install_entry <= {install_way, install_region};
+      install_queue[install_tail] <= {install_way, install_region};
     end
   end
 
   // Checked at the falling edge, on the values that the next rising edge
   // samples. At the first rising edge the reset register still holds its start
   // value, so disable iff cannot hold off that check from a random start.
-  assert property (@(negedge clk) disable iff (reset) !(install_valid && install_waiting));
+  assert property (@(negedge clk) disable iff (reset)
+                   !(install_valid && (install_count == 3'd4) && !install_take));
 
   // WRITE STAGE
   // Installs, line invalidations and region clears write only in cycles with

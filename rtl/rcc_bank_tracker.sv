@@ -44,6 +44,7 @@ module rcc_bank_tracker #(
   output logic         s2_missed,
   input  logic         s2_update,
   input  logic         s2_filled,
+  input  logic         s2_missing,    // the lookup has counted a line or region miss
   input  logic [3:0]   s2_entry,
   input  logic [3:0]   s2_state,
   input  logic [1:0]   s2_way,
@@ -422,8 +423,7 @@ module rcc_bank_tracker #(
         fill_owner[i] <= 1'b0;
       end
       if (s2_update && (s2_entry == 4'(i))) begin
-        missed[i] <= missed[i] || (s2_state == ENTRY_PARKED) || (s2_state == ENTRY_READ)
-                  || (s2_state == ENTRY_MISS_DIRTY);
+        missed[i] <= missed[i] || s2_missing;
       end else if (allocate[i]) begin
         missed[i] <= 1'b0;
       end

@@ -194,7 +194,10 @@ module rcc_bank_walker (
       visit[offset] <= 1'b0;
       complete_lost <= complete_lost || walk_lost;
     end
-    if (state != WALK_DRAIN) begin
+    // The drain waits for every descriptor queued before it, and also for those
+    // that a tag sweep queues while the drain waits, since a sweep can queue
+    // the region's lines again.
+    if ((state != WALK_DRAIN) || sweep) begin
       marker <= queue_pushed;
     end
   end
