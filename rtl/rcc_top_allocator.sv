@@ -533,9 +533,11 @@ module rcc_top_allocator (
             pending_write = 1'b1;
           end
         end
-        EVENT_INSTALL: begin
-          table_way = op_way[event_op];
-          state_write = 1'b1;
+        // The region is held from its GRANT on, so a home recall that comes
+        // before the banks' INSTALL marks it rather than being answered at once.
+        EVENT_GRANT: begin
+          table_way = op_way[match_op];
+          state_write = op_match[match_op] && (op_phase[match_op] == PHASE_GRANT);
           state_value = STATE_OWNED;
         end
         EVENT_HOME: begin

@@ -115,21 +115,27 @@ module rcc_top_apb_bridge (
     .q     (request_sync)
   );
 
-  assign access = request_sync && !acknowledge;
+  // The result registers change only at an access, and an access waits for the
+  // end of initialization, so they hold still whenever the APB side may take
+  // them on an acknowledge, a late one from before a core reset included.
+  assign access = request_sync && !acknowledge && init_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      core_rdata <= 32'd0;
-      core_error <= 1'b0;
     end else begin
       if (access) begin
         acknowledge <= 1'b1;
-        core_rdata <= access_rdata;
-        core_error <= access_error;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      core_rdata <= access_rdata;
+      core_error <= access_error;
     end
   end
 
