@@ -41,13 +41,13 @@ sdc = ["flow/sdc/rcc_bank_shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+output_ns = [-0.015, 0.70]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 7.0]
+output_ns = [-0.015, 7.0]
 
 [[timing.port]]
 name = "*"
