@@ -18,6 +18,7 @@ set bank_spef [setting BANK_SPEF $bank_signoff/parasitics/$corner.spef]
 set top_facts [setting TOP_FACTS $top_signoff/timing/$mode/$corner/sta.tsv]
 set bank_facts [setting BANK_FACTS $bank_signoff/timing/$mode/$corner/sta.tsv]
 set sdc [setting SDC $root/flow/sdc/${top}_$mode.sdc]
+set block_sdc [setting BLOCK_SDC $root/flow/sdc/${block}_$mode.sdc]
 set out [file normalize [setting OUT $root/build/flat/$mode/$corner]]
 set worst_count [setting WORST_COUNT 20]
 set lib_dir [setting LIB_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM]
@@ -38,7 +39,7 @@ foreach vt {LVT RVT SLVT} {
 set macro_libs [lsort [concat [glob -nocomplain $lib_dir/fakeram*.lib] [glob -nocomplain $lib_dir/fakeregfile*.lib]]]
 
 set missing {}
-foreach file [concat $libs [list $top_netlist $bank_netlist $top_spef $bank_spef $top_facts $bank_facts $sdc]] {
+foreach file [concat $libs [list $top_netlist $bank_netlist $top_spef $bank_spef $top_facts $bank_facts $sdc $block_sdc]] {
     if {![file readable $file]} { lappend missing $file }
 }
 if {![llength $macro_libs]} { lappend missing $lib_dir/fakeram*.lib }
@@ -79,6 +80,13 @@ if {![llength $copies]} {
     exit 2
 }
 puts "copies of $block: [join $copies {, }]"
+
+proc level_of_name {name} {
+    foreach copy $::copies {
+        if {[string first $copy/ $name] == 0} { return $copy }
+    }
+    return top
+}
 
 # PARASITICS
 # A block's parasitics join the top's net at the hierarchical pin only when the top's SPEF is read
@@ -134,6 +142,40 @@ cd $root
 source $sdc
 cd $here
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+
+# PARTITION DERATES
+# The top's SDC derates every cell alike, while the partition's SDC gives some of its library
+# cells (the SRAM macros, which have a typical view only) a derate of their own. Each such line is
+# applied here to the instances of those cells inside the copies. Any other form of line that
+# names objects is refused, so that no partition derate is left out unseen.
+set stream [open $block_sdc]
+set block_lines [split [read $stream] \n]
+close $stream
+set cell_sets {}
+set block_derates 0
+foreach line $block_lines {
+    set line [string trim $line]
+    if {[regexp {^set\s+(\w+)\s+(\[get_lib_cells\s.*\])$} $line -> name query]} {
+        dict set cell_sets $name [lmap cell [eval [string range $query 1 end-1]] { get_name $cell }]
+        continue
+    }
+    if {![string match set_timing_derate* $line]} continue
+    if {[regexp {^set_timing_derate((\s+-\w+|\s+[0-9.]+)+)$} $line]} continue
+    if {![regexp {^set_timing_derate((?:\s+-\w+|\s+[0-9.]+)+)\s+\$(\w+)$} $line -> options name]
+        || ![dict exists $cell_sets $name]} {
+        puts "ERROR: cannot apply the line of $block_sdc: $line"
+        exit 2
+    }
+    set instances {}
+    foreach cell [dict get $cell_sets $name] {
+        foreach instance [get_cells -hierarchical -filter "ref_name == $cell" *] {
+            if {[level_of_name [get_full_name $instance]] ne "top"} { lappend instances $instance }
+        }
+    }
+    if {[llength $instances]} { set_timing_derate {*}$options $instances }
+    puts "partition derate[string trimright $options] on [llength $instances] instances"
+    incr block_derates
+}
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -191,13 +233,7 @@ if {[catch {
 proc ps {seconds} { format %.1f [sta::time_sta_ui $seconds] }
 proc bare {name} { string map {\\ {}} $name }
 
-proc level_of {pin} {
-    set name [get_full_name $pin]
-    foreach copy $::copies {
-        if {[string first $copy/ $name] == 0} { return $copy }
-    }
-    return top
-}
+proc level_of {pin} { level_of_name [get_full_name $pin] }
 
 # The port of copy that the net of pin (a pin inside copy) reaches, or "".
 proc port_of {copy pin} {
@@ -281,6 +317,7 @@ puts $summary "corner\t$corner"
 puts $summary "copies\t[llength $copies]"
 puts $summary "unannotated_drivers\t$unannotated"
 puts $summary "partially_unannotated_drivers\t$partial"
+puts $summary "partition_derates\t$block_derates"
 set violated 0
 set unread 0
 

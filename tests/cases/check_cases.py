@@ -51,7 +51,8 @@ def main():
            "--bank-signoff", str(PHYSICAL / "signoff_bank"), "--top-signoff", str(PHYSICAL / "signoff_top")]
     flat = {"TOP": "mini_top", "BLOCK": "mini_bank", "TOP_NETLIST": str(design / "mini.v"), "BANK_NETLIST": str(design / "mini.v"),
             "TOP_SPEF": str(design / "mini_top.spef"), "BANK_SPEF": str(design / "mini_bank.spef"),
-            "TOP_FACTS": str(FLAT / "top_sta.tsv"), "BANK_FACTS": str(FLAT / "bank_sta.tsv"), "MODE": "func", "CORNER": "SS"}
+            "TOP_FACTS": str(FLAT / "top_sta.tsv"), "BANK_FACTS": str(FLAT / "bank_sta.tsv"), "MODE": "func", "CORNER": "SS",
+            "BLOCK_SDC": str(FLAT / "mini_bank_func.sdc")}
     flat_command = ["sta", "-no_splash", "-exit", "-threads", "1", "scripts/flat_timing.tcl"]
     cases = [
         ("physical, good miniature", check + [str(mini / "mini_top.odb")] + top + ["--out", str(out / "good")], None, 0, "0 failed"),
@@ -73,6 +74,13 @@ def main():
          "flat timing func SS: PASS"),
         ("flat, hidden crossing", flat_command, {**flat, "SDC": str(FLAT / "mini_top_hidden.sdc"), "OUT": str(out / "flat_hidden")}, 1,
          "setup, failing crossings: 1 that both levels passed"),
+        ("flat, slow partition buffers", flat_command, {**flat, "SDC": str(FLAT / "mini_top_func.sdc"), "OUT": str(out / "flat_derate"),
+                                                       "BLOCK_SDC": str(FLAT / "mini_bank_slow_buffers.sdc")}, 1,
+         "flat timing func SS: FAIL"),
+        ("flat, partition derate on named cells", flat_command, {**flat, "SDC": str(FLAT / "mini_top_func.sdc"),
+                                                                 "OUT": str(out / "flat_named"),
+                                                                 "BLOCK_SDC": str(FLAT / "mini_bank_named_cells.sdc")}, 2,
+         "ERROR: cannot apply the line"),
         ("flat, SPEF of the other level", flat_command, {**flat, "SDC": str(FLAT / "mini_top_func.sdc"),
                                                         "OUT": str(out / "flat_swapped"), "BANK_SPEF": str(design / "mini_top.spef")}, 2,
          "ERROR: more than 1% of the drivers lack parasitics"),
