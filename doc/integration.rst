@@ -151,7 +151,9 @@ The integrator must provide the following:
   region and the home has to forget the grants of this endpoint with it.
 * The controller returns one egress credit for each beat that it frees, never more than 31
   that are not yet used. After a core reset the block starts egress with no credit and sends
-  nothing until the controller returns one.
+  nothing until the controller returns one. The controller returns no egress credit before the
+  third rising edge of ``clk`` after ``rst_n`` rises, because the block ignores a credit sampled
+  on an earlier edge.
 * The controller sends an ingress beat only against a credit. After a core reset the block
   returns its 8 ingress credits, one a cycle, once its initialization has finished.
 * The home behind the controller keeps to the home protocol in Interface, section Home

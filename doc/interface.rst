@@ -23,27 +23,35 @@ apb_presetn     in    APB reset, active low, asynchronous assertion
 =============== ===== =====================================================================
 
 Each reset goes through its own synchronizer, so logic leaves reset on the second rising edge of
-its clock after the reset input rises.
+its clock after the reset input rises. If ``apb_pclk`` stops while ``clk`` runs, the core domain
+works on unaffected.
 
 Core reset
 ~~~~~~~~~~
 
 A core reset empties the cache and forgets every region. It belongs with a reset of the link
-controller, because the home must also forget its grants. While ``rst_n`` is low and until the
-initialization described below has finished:
+controller, because the home must also forget its grants. From the first rising edge of ``clk``
+at which ``rst_n`` is low until the initialization described below has finished:
 
 * ``fab0_req_ready`` and ``fab1_req_ready`` are low;
 * ``fab0_rsp_valid``, ``fab1_rsp_valid`` and ``lnk_out_valid`` are low;
 * no ingress credit is returned on ``lnk_in_credit``, and ``lnk_in_valid`` is ignored;
 * an APB access completes with ``apb_pslverr`` high and has no effect.
 
+The outputs come from registers with synchronous resets, so a request transferred on that first
+edge is dropped. Requests in flight when the core reset comes get no response. A core reset also
+clears INJECT, every counter and every LAST_* register. An APB access that was waiting when the
+core reset began ends with ``apb_pslverr`` high, or, if the core domain had already performed it,
+with its own result.
+
 Line tags and region entries are held in SRAM, which a reset does not clear. After the
 synchronized reset is released, every bank writes an empty, correctly encoded word into each of
 its 64 tag rows (all four ways in parallel) and 32 region rows (both ways in parallel). This
 initialization takes 64 cycles. The core reset ends when every bank has finished it. In the next
-cycle ``fab0_req_ready`` and ``fab1_req_ready`` rise, the eight ingress credits start to return
-(one a cycle), and ``STATUS.INIT_DONE`` reads 1. A fabric request presented in the first cycle in
-which ready is high is accepted. The time from the rising edge of ``rst_n`` to ready is at most
+cycle ``fab0_req_ready`` and ``fab1_req_ready`` rise and ``STATUS.INIT_DONE`` reads 1. The eight
+ingress credits return one a cycle from the cycle after ready rises, so ``lnk_in_credit`` is high
+from ready + 1 to ready + 8. A fabric request presented in the first cycle in which ready is high
+is accepted. The time from the rising edge of ``rst_n`` to ready is at most
 70 cycles of ``clk``.
 
 The egress side starts with no credit after a core reset: ``lnk_out_valid`` stays low until the
@@ -54,7 +62,8 @@ APB reset
 
 An APB reset alone clears only the APB bridge. Registers in the core domain (control, injection,
 counters, last error addresses) keep their values. An access that was pending in the bridge is
-dropped, and an acknowledge from the core domain that belongs to it is ignored. An access that
+dropped, and an acknowledge from the core domain that belongs to it is ignored. A write that was
+pending may or may not take effect. An access that
 starts in the first cycle after the APB reset ends completes normally.
 
 Fabric ports
@@ -130,7 +139,7 @@ Ordering
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With requests spread across the banks and ``fabN_rsp_ready`` high, each port returns one beat
+With read requests spread across the banks and ``fabN_rsp_ready`` high, each port returns one beat
 every cycle (32 bytes a cycle at 1.0 GHz, 64 GB/s for both ports). A read hit to bank 3, the
 farthest bank, with no other traffic, returns its last beat 12 cycles after the edge that
 accepts the request, measured from the accepting edge to the edge on which the last beat is
@@ -181,6 +190,8 @@ are zero until the first egress beat is sent. Between beats they keep the values
 ``fabN_rsp_data`` and ``lnk_out_data`` are undefined while their valid is low.
 
 Other ingress codes are not sent by the home; the cache ignores them and returns their credit.
+GRANT and RECALL ignore ``lnk_in_addr[11:6]``, ``lnk_in_beat``, ``lnk_in_poison`` and
+``lnk_in_data``.
 Beat 0 and beat 1 of a writeback and of a fill are adjacent: no other message is sent between them
 in that direction. A line address on the link includes the bank bits [8:6].
 
@@ -190,8 +201,10 @@ Credits
 Each beat takes one credit. The sender never sends without a credit, and the receiver returns
 one credit for each buffer entry that it frees. The cache's ingress buffer holds 8 beats. After
 a core reset the cache returns its 8 ingress credits, one a cycle, once initialization has
-finished, and starts egress with none. The link controller may hold back any number of egress
-credits, and may return at most 31 credits that are not yet used.
+finished, and starts egress with none. The egress logic ignores a credit sampled on the second
+rising edge of ``clk`` after ``rst_n`` rises or earlier, so the link controller returns no egress
+credit before the third rising edge. It may hold back any number of egress credits, and may
+return at most 31 credits that are not yet used.
 
 Home protocol
 ~~~~~~~~~~~~~
@@ -233,15 +246,15 @@ apb_penable         in    1      Enable (access phase)
 apb_pwrite          in    1      Write
 apb_paddr           in    12     Byte address; bits [1:0] are ignored
 apb_pwdata          in    32     Write data
-apb_pstrb           in    4      Write strobes; a register is written only where all four are high
+apb_pstrb           in    4      Write strobes; a write with any strobe low changes nothing and
+                                 ends without an error
 apb_pprot           in    3      Protection; ignored
 apb_prdata          out   32     Read data
 apb_pready          out   1      Transfer done
 apb_pslverr         out   1      Transfer error
 =================== ===== ====== ==============================================================
 
-Every access crosses to the core domain, so ``apb_pready`` rises 4 to 8 cycles of ``apb_pclk``
-after the access phase starts. An access to an address that is not in the table completes with
+Every access crosses to the core domain, so ``apb_pready`` rises after 4 to 8 wait states. An access to an address that is not in the table completes with
 ``apb_pslverr`` high, reads zero and has no effect. So does every access during a core reset.
 A write to a read-only register is ignored without an error.
 
@@ -249,8 +262,9 @@ A write to a read-only register is ignored without an error.
 Offset  Name                Access Fields
 ======= =================== ====== ===============================================================
 0x000   ID                  RO     0x52430100
-0x004   CTRL                RW     [0] CLEAR_EVENTS, [1] CLEAR_ERRORS: writing 1 clears those
-                                   counters once; both read 0
+0x004   CTRL                RW     [0] CLEAR_EVENTS clears the EVT_* counters and [1]
+                                   CLEAR_ERRORS the ERR_* counters when written with 1. LAST_*
+                                   are kept. Both read 0
 0x008   STATUS              RO     [0] INIT_DONE, [1] BUSY (a region operation in flight)
 0x010   INJECT              RW     [1:0] UNIT, [3:2] KIND, [9:4] BIT, [12:10] BANK
 0x020   ERR_CE_DATA         RO     Corrected errors in data
@@ -274,6 +288,10 @@ Offset  Name                Access Fields
 0x094   EVT_RECALL          RO     Recalls received from the home
 0x098   EVT_EVICT           RO     Regions released after a local eviction
 ======= =================== ====== ===============================================================
+
+Bits that no field names read 0 and are ignored on write. LAST_TAG and LAST_REGION hold the
+line address of the request or recall step whose read found the error. For an error found by a
+tag sweep they hold the set, with the tag bits zero.
 
 Counters are 32 bits and wrap. Each bank reports at most one event of each kind a cycle, and
 the counter adds the reports of all eight banks in that cycle. A request that misses its region and
@@ -302,9 +320,10 @@ descriptors.
   words, and the stored word is rewritten with the corrected value unless a write to that word
   was accepted after the read that found the error.
 * A single error found again at the place where the last one was corrected counts as a hard
-  error, in ERR_HARD as well as in its CE counter. Each bank keeps the last place of each
-  structure, so a repeat is judged within one bank.
-* The read of a beat by a partial write counts and records the errors it finds like a lookup.
+  error, in ERR_HARD as well as in its CE counter. A place is a 64-bit data word, the line tag of
+  one way of a set, the region entry of one way of a row, or a recall queue row. Each bank keeps
+  the last place of each structure, so a repeat is judged within one bank.
+* The read of a beat by a write counts and records the errors it finds like a lookup.
 * A double error in data returns the beat with ``fabN_rsp_err`` set. A modified line that holds a
   double error is written back with ``lnk_out_poison`` set on that beat.
 * A double error in a line tag or a region entry ends the request with an error response and no

@@ -220,7 +220,7 @@ Data array and the writeback engine
 
 An access to the array starts on the half of beat 0 and moves to the half of beat 1 in the next
 cycle. One access can start in each cycle, so a line streams at one beat a cycle while the other
-half serves the next access. A partial write is a read-modify-write of its beat, because the
+half serves the next access. Every write is a read-modify-write of its beat, because the
 SRAMs have no bit mask and SEC-DED covers whole 64-bit words. In each cycle the start goes to the
 first of:
 
@@ -268,9 +268,10 @@ these steps:
    descriptor. A clean line is invalidated. A line that is already writeback pending
    keeps the descriptor it has.
 #. It clears the region entry.
-#. Once the engine has read out every descriptor queued up to the end of the walk, and any tag
-   sweep for a dropped descriptor has ended, it puts a COMPLETE for the region into its egress
-   queue, behind the last of those WRITEBACKs.
+#. Once the engine has read out every descriptor queued up to the end of the walk, any tag
+   sweep for a dropped descriptor has ended, and the engine has also read out the descriptors
+   that such a sweep queued, it puts a COMPLETE for the region into its egress queue, behind the
+   last of those WRITEBACKs.
 
 The error cases of the walk are these:
 
@@ -294,8 +295,9 @@ A single error in data is corrected in the data path, and the beat is scrubbed t
 lowest array priority. A double error in data returns the beat with its error flag. A double
 error in a tag or region word ends the request with an error response and no replay. Such a word
 stays as it is until it is overwritten by a fill, an INSTALL, the end of a walk or a core reset,
-and until then every request to its set gets an error response. A partial write over a word with
-a double error keeps the word uncorrectable unless the write covers all eight of its bytes.
+and until then every request to its set gets an error response. A write over a word with a
+double error keeps the word uncorrectable unless the write covers all eight of its bytes. The read
+of a beat by a write counts and records the errors it finds like a lookup.
 
 A scrub is dropped when a write to the same word was accepted by lookup after the read that
 found the error. This holds for data words and for tag and region rows alike. Without it, a
@@ -427,7 +429,7 @@ State       Meaning
 =========== ====================================================================
 invalid     the way is free
 acquiring   ACQUIRE sent, waiting for the GRANT
-valid       installed in all eight banks
+valid       granted; the INSTALL to all eight banks follows
 recalling   RECALL sent to the banks, waiting for their eight COMPLETEs
 =========== ====================================================================
 
@@ -448,8 +450,11 @@ Each entry also has a recall-pending bit.
   RECALL_DONE.
 * A pending home recall is started when no other recall is in flight, ahead of any eviction.
 * A recall ends when all eight COMPLETEs have been taken from the chain. The allocator then
-  sends RECALL_DONE if the recall-pending bit is set, and RELEASE otherwise, and frees the entry.
-  Poison from any COMPLETE is carried on the RECALL_DONE.
+  sends RECALL_DONE if the recall-pending bit was set when the recall started, and RELEASE
+  otherwise, and frees the entry. Poison from any COMPLETE is carried on the RECALL_DONE.
+* A home RECALL that arrives while a local eviction of its region runs sets the recall-pending
+  bit. The eviction then ends with RELEASE, and the allocator answers the RECALL with a
+  RECALL_DONE after that RELEASE, with the eviction's poison.
 
 The allocator sends the next RECALL only after the previous one has ended, so the banks have
 one walk at a time. Each bank's COMPLETE rides behind its last WRITEBACK, so the RELEASE or
@@ -465,7 +470,11 @@ request and acknowledge handshake through two-flop synchronizers, with address a
 stable while the request is pending. The bridge starts a new request only when its synchronized
 acknowledge is low, so a stale acknowledge from before an APB reset is never taken for a new
 access. A synchronized copy of the core's ready level lets the bridge answer with PSLVERR by
-itself during a core reset, also for an access that was waiting when the core reset began.
+itself during a core reset, also for an access that was waiting when the core reset began. If
+the core domain had already performed that access, its acknowledge can still reach the bridge
+first, and the access then ends with its own read data and PSLVERR. The result registers that
+cross are therefore outside the core reset, and the core domain performs an access only after
+its initialization, so they hold still while the bridge may take them.
 
 Size
 ~~~~

@@ -253,8 +253,8 @@ Open:
 - The fill race's release offsets in the bench were not swept again after the tap output
   register changed the request timing. The top's draw still catches 29 of 30 (its survivor in
   `rcc_bank_ingress` is bank 0's, where the race does not run).
-- With the registered egress grant (`a912c74`) one egress queue alone sends a READ every two
-  cycles and a writeback every three; no bench figure measures that case.
+- One bank alone sends WRITEBACKs at the rate that its two egress message credits allow, well
+  below one beat a cycle; no bench figure measures that rate.
 - Top run 8's placement ended at -474.9 ps with the same RTL as run 7 (-97.3 ps) and the new
   constraints; which change moved the egress arbiter's queues was not found. Run 9's RTL
   change took those paths off the read pointers.
