@@ -19,6 +19,11 @@ BANK_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 BANK_SETTINGS       = NUM_CORES=$(BANK_THREADS) BANK_RTL=$(BANK_RTL)
 BANK_STAMP_SETTINGS = NUM_CORES=$(BANK_THREADS) $(patsubst $(BANK_ROOT)/%,%,$(BANK_RTL)) \
                       $(BANK_DONT_USE_SYNTH) $(BANK_DONT_USE)
+# Routing and the ECO rounds run on twelve threads, since from the tree on the bank
+# is the only long run on the machine until the top's tree can start. The setting
+# is private to those stages, so the stages before them keep eight.
+bank-route bank-eco bank-fix: private BANK_THREADS = 12
+
 # The stage goals given to ORFS must run in order, also under make -j.
 BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(BANK_FLOW)/config.mk WORK_HOME=$(BANK_WORK) \
