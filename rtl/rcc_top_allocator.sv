@@ -207,6 +207,7 @@ module rcc_top_allocator (
   logic [1:0]       way_pending;
   logic [1:0]  way_held;
   logic        held_way;
+  logic [1:0]  way_granted;
   logic [1:0]  way_free;
   logic        free_way;
   logic        victim_way;
@@ -230,6 +231,7 @@ module rcc_top_allocator (
       way_tag[w] = entry_tag[{set, 1'(w)}];
       way_pending[w] = entry_pending[{set, 1'(w)}];
       way_held[w] = (way_state[w] == STATE_OWNED || way_state[w] == STATE_RECALL) && way_tag[w] == tag;
+      way_granted[w] = (way_state[w] == STATE_WAIT_GRANT) && way_tag[w] == tag;
       way_free[w] = (way_state[w] == STATE_FREE);
     end
     held_way = way_held[1];
@@ -536,8 +538,8 @@ module rcc_top_allocator (
         // The region is held from its GRANT on, so a home recall that comes
         // before the banks' INSTALL marks it rather than being answered at once.
         EVENT_GRANT: begin
-          table_way = op_way[match_op];
-          state_write = op_match[match_op] && (op_phase[match_op] == PHASE_GRANT);
+          table_way = way_granted[1];
+          state_write = way_granted != 2'b00;
           state_value = STATE_OWNED;
         end
         EVENT_HOME: begin
