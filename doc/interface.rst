@@ -296,7 +296,8 @@ tag sweep they hold the set, with the tag bits zero.
 Counters are 32 bits and wrap. Each bank reports at most one event of each kind a cycle, and
 the counter adds the reports of all eight banks in that cycle. A request that misses its region and
 then its line counts in EVT_REGION_MISS and in EVT_MISS. EVT_HIT counts only requests served
-without a miss. Which way a line miss replaces is free, except that a way with a writeback
+without a miss. A request that waits behind an older request for the same line counts what its
+own lookup found. Which way a line miss replaces is free, except that a way with a writeback
 pending is never chosen. The order of the writebacks within one recall is free.
 
 Error injection

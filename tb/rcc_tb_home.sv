@@ -229,6 +229,11 @@ module rcc_tb_home (
     return 1'b0;
   endfunction
 
+  // Granted, or recalled and not yet answered
+  function automatic bit region_open(bit [22:0] region);
+    return regions.exists(region) && (regions[region].owned || regions[region].recall_sent);
+  endfunction
+
   function automatic bit quiet();
     foreach (regions[r])
       if (regions[r].unanswered != 0 || regions[r].granting || regions[r].recall_sent || regions[r].acquire_held)

@@ -178,6 +178,140 @@ module rcc_top_tb;
     .apb_pslverr (apb_pslverr)
   );
 
+  // PARTITION AT ITS OWN PORTS
+  // A second copy of the bank, driven by the bench alone, takes commands as closely spaced as its
+  // ports allow, which the top's allocator never does. Its clock runs only during its test. The
+  // partition's own sign-off measures the reset of every copy of rcc_bank in this bench, so the
+  // copy's reset input idles high and falls only at the start of each case.
+  logic         solo_clock_on = 1'b0;
+  logic         solo_clk;
+  logic         solo_rst_n = 1'b1;
+  logic         solo_req_valid = 1'b0;
+  logic         solo_req_port = 1'b0;
+  logic         solo_req_write = 1'b0;
+  logic [25:0]  solo_req_addr = '0;
+  logic         solo_req_half = 1'b0;
+  logic [7:0]   solo_req_id = '0;
+  logic [255:0] solo_req_data = '0;
+  logic [31:0]  solo_req_be = '0;
+  logic         solo_req_credit;
+  logic         solo_fill_valid = 1'b0;
+  logic         solo_fill_beat = 1'b0;
+  logic [25:0]  solo_fill_addr = '0;
+  logic [255:0] solo_fill_data = '0;
+  logic         solo_fill_credit;
+  logic         solo_rsp_valid, solo_rsp_port, solo_rsp_write, solo_rsp_last, solo_rsp_err;
+  logic [7:0]   solo_rsp_id;
+  logic [255:0] solo_rsp_data;
+  logic         solo_rsp_credit = 1'b0;
+  logic         solo_egr_valid, solo_egr_beat, solo_egr_poison;
+  logic [2:0]   solo_egr_type;
+  logic [25:0]  solo_egr_addr;
+  logic [255:0] solo_egr_data;
+  logic         solo_egr_credit = 1'b0;
+  logic         solo_miss_valid;
+  logic [22:0]  solo_miss_region;
+  logic         solo_miss_credit = 1'b0;
+  logic         solo_cmd_valid = 1'b0;
+  logic [1:0]   solo_cmd_type = '0;
+  logic [22:0]  solo_cmd_region = '0;
+  logic         solo_cmd_way = 1'b0;
+
+  assign solo_clk = clk & solo_clock_on;
+
+  typedef struct {
+    longint    due;             // edge that takes it
+    bit [1:0]  kind;
+    bit [22:0] region;
+    bit        way;
+  } solo_command_t;
+
+  typedef struct {
+    longint    due;
+    bit [25:0] line;
+    bit        write;
+    bit [31:0] be;
+  } solo_request_t;
+
+  solo_command_t solo_commands [$];
+  solo_request_t solo_requests [$];
+  bit [25:0]     solo_fill_lines [$];
+  longint        solo_fill_due [$];
+  bit            solo_fill_second = 1'b0;
+  bit [25:0]     solo_open [bit [7:0]];        // requests in flight by ID
+  bit            solo_open_write [bit [7:0]];
+  bit            solo_written [bit [25:0]];    // lines whose data no longer is the fill's
+  bit            solo_first_seen [bit [7:0]];  // beat 0 taken
+  bit [7:0]      solo_next_id = 8'd0;
+  int            solo_request_credits = 0;
+  int            solo_fill_credits = 0;
+  int            solo_rsp_owed = 0;
+  int            solo_egr_owed = 0;
+  int            solo_miss_owed = 0;
+  int            solo_served = 0;
+  bit [22:0]     solo_missed [$];              // regions sent to the allocator
+  bit            solo_way [bit [22:0]];        // way of each region installed
+  bit            solo_recalling [bit [22:0]];  // RECALL sent, COMPLETE not yet seen
+
+  rcc_bank solo_bank (
+    .clk                 (solo_clk),
+    .rst_n               (solo_rst_n),
+    .req_valid           (solo_req_valid),
+    .req_port            (solo_req_port),
+    .req_write           (solo_req_write),
+    .req_addr            (solo_req_addr),
+    .req_half            (solo_req_half),
+    .req_id              (solo_req_id),
+    .req_data            (solo_req_data),
+    .req_be              (solo_req_be),
+    .req_credit          (solo_req_credit),
+    .fill_valid          (solo_fill_valid),
+    .fill_beat           (solo_fill_beat),
+    .fill_addr           (solo_fill_addr),
+    .fill_poison         (1'b0),
+    .fill_data           (solo_fill_data),
+    .fill_credit         (solo_fill_credit),
+    .rsp_valid           (solo_rsp_valid),
+    .rsp_port            (solo_rsp_port),
+    .rsp_id              (solo_rsp_id),
+    .rsp_write           (solo_rsp_write),
+    .rsp_last            (solo_rsp_last),
+    .rsp_err             (solo_rsp_err),
+    .rsp_data            (solo_rsp_data),
+    .rsp_credit          (solo_rsp_credit),
+    .egr_valid           (solo_egr_valid),
+    .egr_type            (solo_egr_type),
+    .egr_addr            (solo_egr_addr),
+    .egr_beat            (solo_egr_beat),
+    .egr_poison          (solo_egr_poison),
+    .egr_data            (solo_egr_data),
+    .egr_credit          (solo_egr_credit),
+    .alc_miss_valid      (solo_miss_valid),
+    .alc_miss_region     (solo_miss_region),
+    .alc_miss_credit     (solo_miss_credit),
+    .alc_cmd_valid       (solo_cmd_valid),
+    .alc_cmd_type        (solo_cmd_type),
+    .alc_cmd_region      (solo_cmd_region),
+    .alc_cmd_way         (solo_cmd_way),
+    .reg_err_valid       (),
+    .reg_err_unit        (),
+    .reg_err_double      (),
+    .reg_err_hard        (),
+    .reg_err_addr        (),
+    .reg_evt_hit         (),
+    .reg_evt_miss        (),
+    .reg_evt_region_miss (),
+    .reg_evt_fill        (),
+    .reg_evt_writeback   (),
+    .reg_inj_kind        (2'd0),
+    .reg_inj_unit        (2'd0),
+    .reg_inj_bit         (6'd0),
+    .reg_inj_done        (),
+    .scan_en             (1'b0),
+    .scan_in             (4'd0),
+    .scan_out            ()
+  );
+
   // RUN STATE
   string  test_name = "workload";
   int     seed = 1;
@@ -333,6 +467,30 @@ module rcc_top_tb;
         break;
       end
     end
+  endtask
+
+  // Until the home has the region back by RELEASE or RECALL_DONE; returned is 0 after limit cycles.
+  task automatic wait_returned(bit [22:0] region, int limit, output bit returned);
+    longint start = cycle;
+    while (home.region_open(region) && cycle - start <= limit)
+      @(posedge clk);
+    returned = !home.region_open(region);
+  endtask
+
+  task automatic wait_done_within(longint seq, int limit, output bit done);
+    longint start = cycle;
+    while (results[seq].last == 0 && cycle - start <= limit)
+      @(posedge clk);
+    done = results[seq].last != 0;
+  endtask
+
+  // A hung region operation would stall every test after it, so the bench starts afresh from a
+  // core reset and the run goes on to its verdict.
+  task automatic reset_after_hang();
+    core_reset_assert();
+    cycles(5);
+    core_reset_release();
+    wait_core_ready();
   endtask
 
   function automatic bit [22:0] region_at(int tag, int set);
@@ -596,7 +754,8 @@ module rcc_top_tb;
 
   // Sustained workload: warm a working set, stream read hits over all banks from both ports
   // for the bandwidth figure, then mixed traffic with misses and recalls. The activity for power
-  // ends at traffic_end_ns, and bank 3 alone then goes through crowded sets and every error case.
+  // ends at traffic_end_ns, and bank 3 alone then goes through crowded sets and every error case,
+  // and a copy of the partition takes commands at its own ports.
   task automatic test_workload();
     bit [22:0] warm [$];
     bit [22:0] cold [$];
@@ -770,8 +929,11 @@ module rcc_top_tb;
     phase("bank 3: writebacks held for egress credits while read hits use the data array");
     bank_held_writebacks(3);
     bank_errors(3);
+    dropped_descriptors(3);
     phase("bank 3: hard errors in the recall queue");
     queue_hard_errors('{3});
+    phase("a copy of the partition at its own ports: INSTALLs down to one a cycle");
+    partition_installs();
     flush_and_compare();
   endtask
 
@@ -947,6 +1109,46 @@ module rcc_top_tb;
       fail($sformatf("recall with egress held wrote back %0d of 8 dirty lines", home.writebacks_of(dirty)));
   endtask
 
+  // EVT_HIT counts only requests served without a miss, and a request that waits behind another
+  // of its line counts what its own lookup found (Interface, APB registers). A read that finds its
+  // line's fill already outstanding is a line miss as well. Of two reads that find their region
+  // not owned, each is a region miss, and only the first then misses its line.
+  task automatic waiting_misses(bit [22:0] owned, bit [22:0] fresh, int bank);
+    bit [31:0] events [3];
+    bit [28:0] line = bank_line(owned, bank, 5);
+    longint start;
+    void'(queue_read(0, bank_line(owned, bank, 0)));
+    wait_idle();
+
+    // fills held long, so that the second read finds the first one's miss open
+    home.fill_delay_min = 40;
+    home.fill_delay_max = 40;
+    clear_counters();
+    start = cycle + 3;
+    void'(queue_read(0, line, start));
+    void'(queue_read(0, line, start));
+    wait_idle();
+    for (int i = 0; i < 3; i++)
+      reg_read(REG_EVT_HIT + 12'(4 * i), events[i]);
+    if (events[0] != 0 || events[1] != 2 || events[2] != 0)
+      fail($sformatf("fab0 reads absent line %h of an owned region twice back to back: EVT_HIT %0d, EVT_MISS %0d, EVT_REGION_MISS %0d; expected 0, 2, 0",
+                     line, events[0], events[1], events[2]));
+
+    line = bank_line(fresh, bank, 5);
+    clear_counters();
+    start = cycle + 3;
+    void'(queue_read(0, line, start));
+    void'(queue_read(1, line, start));
+    wait_idle();
+    for (int i = 0; i < 3; i++)
+      reg_read(REG_EVT_HIT + 12'(4 * i), events[i]);
+    if (events[0] != 0 || events[1] != 1 || events[2] != 2)
+      fail($sformatf("fab0 and fab1 read line %h of a region not owned in the same cycle: EVT_HIT %0d, EVT_MISS %0d, EVT_REGION_MISS %0d; expected 0, 1, 2",
+                     line, events[0], events[1], events[2]));
+    home.fill_delay_min = 6;
+    home.fill_delay_max = 40;
+  endtask
+
   // Each error case of Interface, section Error handling, in one bank: one-shot, double and stuck
   // injections into data, line tags, region entries and recall queue descriptors, BIT beyond each
   // codeword, partial writes over a double error, a poisoned writeback and its refetch, and
@@ -993,6 +1195,8 @@ module rcc_top_tb;
         || home.count_fill - fills != 7)
       fail($sformatf("7 line misses and 8 hits: EVT_HIT %0d, EVT_MISS %0d, EVT_REGION_MISS %0d, EVT_FILL %0d, %0d READs, %0d FILLs",
                      events[0], events[1], events[2], events[3], home.count_read - reads, home.count_fill - fills));
+    phase($sformatf("bank %0d events: reads that wait for a fill or a region count as misses", bank));
+    waiting_misses(region_at(16'h1D1, 25), region_at(16'h1D2, 26), bank);
 
     // DATA
     phase($sformatf("bank %0d data: single errors in each beat, corrected, counted once and scrubbed", bank));
@@ -1370,6 +1574,395 @@ module rcc_top_tb;
     end
   endtask
 
+  // The double error lands in the first descriptor that the bank queues for the region, so with
+  // one or two dirty lines the tag sweep finds nothing queued behind it. The swept lines must be
+  // written back and the bank's COMPLETE must follow them (Specification, Data array and the
+  // writeback engine; Recall steps), and the bank's next recall must run as usual. A local
+  // eviction takes the same walk and ends in a RELEASE.
+  task automatic dropped_descriptors(int bank);
+    bit returned;
+    void'(home.recall_all());
+    wait_idle();
+
+    for (int count = 1; count <= 2; count++) begin
+      bit [22:0] region = region_at(16'h1E0 + count, 30);
+      phase($sformatf("bank %0d recall queue: a double error in the descriptor of the first of %0d dirty lines", bank, count));
+      write_lines(region, bank, count);
+      clear_counters();
+      inject(3, 2, 7 + count, bank);
+      if (!home.recall(region))
+        fail($sformatf("the home could not recall region %h", region));
+      wait_returned(region, 2000, returned);
+      if (!returned) begin
+        fail($sformatf("bank %0d: no RECALL_DONE of region %h in 2000 cycles after its RECALL, with the first of its %0d dirty lines' descriptors dropped; %0d lines written back, expected all %0d and then RECALL_DONE",
+                       bank, region, count, home.writebacks_of(region), count));
+        reset_after_hang();
+        continue;
+      end
+      wait_idle();
+      reg_expect(REG_INJECT, 32'h0, 32'hC);
+      expect_error_counts("dropped descriptor", '{0, 0, 0, 0, 0, 0, 0, 1, 0});
+      if (home.writebacks_of(region) != count)
+        fail($sformatf("bank %0d: recall over a dropped descriptor wrote back %0d of %0d dirty lines", bank,
+                       home.writebacks_of(region), count));
+
+      // the bank's next recall
+      write_lines(region, bank, count);
+      if (!home.recall(region))
+        fail($sformatf("the home could not recall region %h", region));
+      wait_returned(region, 2000, returned);
+      if (!returned) begin
+        fail($sformatf("bank %0d: no RECALL_DONE of region %h in 2000 cycles, in the recall after one over a dropped descriptor",
+                       bank, region));
+        reset_after_hang();
+        continue;
+      end
+      wait_idle();
+      if (home.writebacks_of(region) != count)
+        fail($sformatf("bank %0d: the recall after a dropped descriptor wrote back %0d of %0d dirty lines", bank,
+                       home.writebacks_of(region), count));
+    end
+
+    // Misses of other regions of the set, with no line in this bank, evict the dirty region, so
+    // its descriptors are the first that the bank queues after the injection.
+    phase($sformatf("bank %0d recall queue: a double error in the descriptor of a dirty region evicted by misses of its set", bank));
+    begin
+      bit [22:0] region = region_at(16'h1E4, 31);
+      bit done = 1'b1;
+      write_lines(region, bank, 2);
+      clear_counters();
+      inject(3, 2, 11, bank);
+      for (int k = 0; k < 4 && home.owns(region); k++) begin
+        bit [22:0] other = region_at(16'h1E5 + k, 31);
+        longint seq = queue_read(k % 2, bank_line(other, (bank + 1) % 8, 0), 0, 1'b1);
+        wait_done_within(seq, 2000, done);
+        if (!done) begin
+          fail($sformatf("bank %0d: a read of region %h, which evicts dirty region %h over a dropped descriptor, had no response in 2000 cycles; %0d of 2 lines written back, RELEASE %0s",
+                         bank, other, region, home.writebacks_of(region), home.owns(region) ? "not seen" : "seen"));
+          reset_after_hang();
+          break;
+        end
+      end
+      if (done) begin
+        wait_idle();
+        if (home.owns(region))
+          fail($sformatf("bank %0d: misses of four other regions of its set left region %h held", bank, region));
+        else if (home.writebacks_of(region) != 2)
+          fail($sformatf("bank %0d: eviction over a dropped descriptor wrote back %0d of 2 dirty lines", bank,
+                         home.writebacks_of(region)));
+        reg_expect(REG_INJECT, 32'h0, 32'hC);
+        expect_error_counts("dropped descriptor in a local eviction", '{0, 0, 0, 0, 0, 0, 0, 1, 0});
+      end
+    end
+    void'(home.recall_all());
+    wait_idle();
+  endtask
+
+  // PARTITION COPY
+  // One cycle of the bench's side of the copy: inputs a quarter period after the edge, outputs
+  // read at 0.4 of the period, as at the top's ports. Outputs are not read while listen is low.
+  task automatic solo_step(bit listen = 1'b1);
+    bit [511:0] line_data;
+    @(posedge clk);
+    #(period_ns * 0.25);
+
+    // commands, one a cycle on their edges
+    solo_cmd_valid = 1'b0;
+    if (solo_commands.size() > 0 && solo_commands[0].due <= cycle + 1) begin
+      solo_command_t command = solo_commands.pop_front();
+      solo_cmd_valid = 1'b1;
+      solo_cmd_type = command.kind;
+      solo_cmd_region = command.region;
+      solo_cmd_way = command.way;
+    end
+
+    // requests against the request credits
+    solo_req_valid = 1'b0;
+    if (solo_requests.size() > 0 && solo_requests[0].due <= cycle + 1 && solo_request_credits > 0) begin
+      solo_request_t request = solo_requests.pop_front();
+      solo_req_valid = 1'b1;
+      solo_req_port = solo_next_id[0];
+      solo_req_write = request.write;
+      solo_req_addr = request.line;
+      solo_req_half = solo_next_id[1];
+      solo_req_id = solo_next_id;
+      solo_req_data = rand256();
+      solo_req_be = request.be;
+      solo_open[solo_next_id] = request.line;
+      solo_open_write[solo_next_id] = request.write;
+      if (request.write)
+        solo_written[request.line] = 1'b1;
+      solo_next_id++;
+      solo_request_credits--;
+    end
+
+    // fills, two adjacent beats against a buffer credit
+    solo_fill_valid = 1'b0;
+    if (solo_fill_second) begin
+      line_data = init_line({solo_fill_addr, 3'd0});
+      solo_fill_valid = 1'b1;
+      solo_fill_beat = 1'b1;
+      solo_fill_data = line_data[511:256];
+      solo_fill_second = 1'b0;
+    end
+    else if (solo_fill_lines.size() > 0 && solo_fill_due[0] <= cycle + 1 && solo_fill_credits > 0) begin
+      solo_fill_addr = solo_fill_lines.pop_front();
+      void'(solo_fill_due.pop_front());
+      line_data = init_line({solo_fill_addr, 3'd0});
+      solo_fill_valid = 1'b1;
+      solo_fill_beat = 1'b0;
+      solo_fill_data = line_data[255:0];
+      solo_fill_second = 1'b1;
+      solo_fill_credits--;
+    end
+
+    // credits back, one a cycle on each stream
+    solo_rsp_credit = solo_rsp_owed > 0;
+    solo_egr_credit = solo_egr_owed > 0;
+    solo_miss_credit = solo_miss_owed > 0;
+    solo_rsp_owed -= int'(solo_rsp_credit);
+    solo_egr_owed -= int'(solo_egr_credit);
+    solo_miss_owed -= int'(solo_miss_credit);
+
+    #(period_ns * 0.15);
+    if (!listen)
+      return;
+    solo_request_credits += int'(solo_req_credit);
+    solo_fill_credits += int'(solo_fill_credit);
+    // A region miss is answered as the allocator would, so that its request still completes and
+    // the cases after it run.
+    if (solo_miss_valid) begin
+      solo_missed.push_back(solo_miss_region);
+      solo_miss_owed++;
+      if (solo_way.exists(solo_miss_region))
+        solo_command(2'd0, solo_miss_region, solo_way[solo_miss_region], cycle + 3);
+      solo_command(2'd2, solo_miss_region, solo_way.exists(solo_miss_region) && solo_way[solo_miss_region], cycle + 4);
+    end
+    if (solo_egr_valid) begin
+      if (solo_egr_type == 3'd1) begin
+        solo_fill_lines.push_back(solo_egr_addr);
+        solo_fill_due.push_back(cycle + 7);
+      end
+      else if (solo_egr_type == 3'd5 && solo_recalling.exists(solo_egr_addr[25:3]) && solo_egr_addr[2:0] == 0
+               && !solo_egr_poison)
+        solo_recalling.delete(solo_egr_addr[25:3]);
+      else
+        fail($sformatf("partition copy: egress message type %0d addr %h poison %b, expected only READs and the COMPLETEs of recalls",
+                       solo_egr_type, solo_egr_addr, solo_egr_poison));
+      if (solo_egr_type != 3'd2 || solo_egr_beat)
+        solo_egr_owed++;
+    end
+    // Reads of lines that were never written return the fill's data.
+    if (solo_rsp_valid) begin
+      if (!solo_open.exists(solo_rsp_id))
+        fail($sformatf("partition copy: response beat with ID %h, which has no request in flight", solo_rsp_id));
+      else if (solo_open_write[solo_rsp_id]) begin
+        if (solo_rsp_err || !solo_rsp_write || !solo_rsp_last || solo_rsp_data != 0)
+          fail($sformatf("partition copy: write ID %h of line %h acknowledged with err %b write %b last %b data %0s",
+                         solo_rsp_id, solo_open[solo_rsp_id], solo_rsp_err, solo_rsp_write, solo_rsp_last,
+                         solo_rsp_data == 0 ? "zero" : "nonzero"));
+        solo_open.delete(solo_rsp_id);
+        solo_open_write.delete(solo_rsp_id);
+        solo_rsp_owed++;
+        solo_served++;
+      end
+      else begin
+        bit second = solo_first_seen.exists(solo_rsp_id);
+        bit [25:0] line = solo_open[solo_rsp_id];
+        bit fresh = !solo_written.exists(line);
+        line_data = init_line({line, 3'd0});
+        if (solo_rsp_err || solo_rsp_write || solo_rsp_last != second
+            || (fresh && solo_rsp_data != line_data[256*second +: 256]))
+          fail($sformatf("partition copy: read ID %h of line %h beat %0d came with err %b write %b last %b and %0s data",
+                         solo_rsp_id, line, second, solo_rsp_err, solo_rsp_write, solo_rsp_last,
+                         solo_rsp_data == line_data[256*second +: 256] ? "the filled" : "other"));
+        if (second) begin
+          solo_open.delete(solo_rsp_id);
+          solo_open_write.delete(solo_rsp_id);
+          solo_first_seen.delete(solo_rsp_id);
+          solo_rsp_owed++;
+          solo_served++;
+        end
+        else
+          solo_first_seen[solo_rsp_id] = 1'b1;
+      end
+    end
+  endtask
+
+  // Steps until every request has its response and every recall its COMPLETE; quiet is 0 after
+  // limit cycles.
+  task automatic solo_drain(int limit, output bit quiet);
+    longint start = cycle;
+    quiet = 1'b0;
+    while (cycle - start <= limit) begin
+      if (solo_commands.size() == 0 && solo_requests.size() == 0 && solo_open.size() == 0
+          && solo_fill_lines.size() == 0 && !solo_fill_second && solo_recalling.size() == 0) begin
+        quiet = 1'b1;
+        break;
+      end
+      solo_step();
+    end
+  endtask
+
+  function automatic void solo_command(bit [1:0] kind, bit [22:0] region, bit way, longint due);
+    solo_command_t command;
+    command.due = due;
+    command.kind = kind;
+    command.region = region;
+    command.way = way;
+    solo_commands.push_back(command);
+  endfunction
+
+  function automatic void solo_install(bit [22:0] region, bit way, longint due);
+    solo_way[region] = way;
+    solo_command(2'd0, region, way, due);
+  endfunction
+
+  function automatic void solo_request(bit write, bit [22:0] region, int index, longint due, bit [31:0] be = '0);
+    solo_request_t request;
+    request.due = due;
+    request.line = {region, 3'(index)};
+    request.write = write;
+    request.be = be;
+    solo_requests.push_back(request);
+  endfunction
+
+  function automatic void solo_read(bit [22:0] region, int index, longint due);
+    solo_request(1'b0, region, index, due);
+  endfunction
+
+  // Reset of the copy, which also empties its region table and tags
+  task automatic solo_restart();
+    @(negedge clk);
+    solo_rst_n = 1'b0;
+    solo_clock_on = 1'b1;
+    solo_commands.delete();
+    solo_requests.delete();
+    solo_fill_lines.delete();
+    solo_fill_due.delete();
+    solo_open.delete();
+    solo_open_write.delete();
+    solo_written.delete();
+    solo_first_seen.delete();
+    solo_missed.delete();
+    solo_way.delete();
+    solo_recalling.delete();
+    solo_fill_second = 1'b0;
+    solo_request_credits = 0;
+    solo_fill_credits = 0;
+    solo_rsp_owed = 0;
+    solo_egr_owed = 0;
+    solo_miss_owed = 0;
+    repeat (4)
+      solo_step(1'b0);
+    solo_rst_n = 1'b1;
+    for (int k = 0; k < 90 && !(solo_request_credits == 2 && solo_fill_credits == 2); k++)
+      solo_step();
+    if (solo_request_credits != 2 || solo_fill_credits != 2)
+      fail($sformatf("partition copy: %0d request and %0d fill credits 90 cycles after reset, expected 2 and 2",
+                     solo_request_credits, solo_fill_credits));
+  endtask
+
+  // Traffic that keeps lookup occupied. Lines 0 to 3 of the busy region are present and take
+  // two partial writes each, whose read-modify-writes hold the lookups behind them, then a read.
+  // Lines 4 to 7 are absent and read twice, so that each fill install and woken read follows the
+  // new requests through lookup.
+  function automatic void solo_busy_traffic(bit [22:0] busy, longint due);
+    for (int i = 0; i < 4; i++) begin
+      solo_request(1'b1, busy, i, due, 32'h0000_00FF << (8 * i));
+      solo_request(1'b1, busy, i, due, 32'h00FF_0000 >> (8 * i));
+      solo_read(busy, i, due);
+    end
+    for (int i = 4; i < 8; i++) begin
+      solo_read(busy, i, due);
+      solo_read(busy, i, due);
+    end
+  endfunction
+
+  // Reads of every region installed, four cycles after the last INSTALL; none may reach the
+  // allocator as a region miss.
+  task automatic solo_check(string what, bit [22:0] regions [$], longint last_edge);
+    bit quiet;
+    while (cycle + 1 < last_edge + 4)
+      solo_step();
+    foreach (regions[r])
+      for (int i = 0; i < 2; i++)
+        solo_read(regions[r], 2 * r + i, cycle + 1);
+    solo_drain(600, quiet);
+    if (solo_missed.size() > 0)
+      fail($sformatf("partition copy, %0s: region %h sent to the allocator as a region miss, expected every read served in an installed region",
+                     what, solo_missed[0]));
+    else if (!quiet)
+      fail($sformatf("partition copy, %0s: %0d reads still without a response after 600 cycles", what,
+                     solo_open.size() + solo_requests.size()));
+  endtask
+
+  // The allocator command port takes a command every cycle (Interface, Bank partition), so every
+  // INSTALL must take effect however closely another follows it. Pairs of INSTALLs one to three
+  // cycles apart and runs of eight in consecutive cycles, alone and at offsets every four cycles
+  // into busy traffic: four cycles after the last INSTALL, reads of each region installed must be
+  // served as line misses and never reach the allocator as region misses. The traffic is reads
+  // and writes of a busy region, alone or beside a recall walking another region, whose steps
+  // keep lookup busy for cycles in a row. The copy is reset before each case.
+  task automatic partition_installs();
+    int cases = 0;
+    for (int gap = 1; gap <= 3; gap++)
+      solo_case(0, gap, 0, cases++);
+    for (int traffic = 1; traffic <= 2; traffic++) begin
+      for (int gap = 1; gap <= 3; gap++)
+        for (int offset = 0; offset <= 12; offset += 4)
+          solo_case(traffic, gap, offset, cases++);
+      for (int offset = 0; offset <= 8; offset += 8)
+        solo_case(traffic, 8, offset, cases++);
+    end
+    $display("[%0d] partition copy: %0d cases, %0d requests served", cycle, cases, solo_served);
+    @(negedge clk);
+    solo_clock_on = 1'b0;
+  endtask
+
+  // One case: a gap of 8 stands for eight INSTALLs in consecutive cycles. Traffic 0 is none, 1
+  // the busy region's requests, 2 those and a recall of the walked region. The second region of
+  // a pair shares the set of the first in odd cases and has a set of its own in even ones.
+  task automatic solo_case(int traffic, int gap, int offset, int number);
+    bit [22:0] busy = region_at(16'h5A0 + 16 * number, 0);
+    bit [22:0] walked = region_at(16'h5A1 + 16 * number, 0);
+    bit [22:0] installed [$];
+    longint start, first_edge;
+    string what;
+    bit quiet;
+    int count = gap == 8 ? 8 : 2;
+
+    solo_restart();
+    solo_install(busy, 1'b0, cycle + 2);
+    solo_install(walked, 1'b1, cycle + 3);
+    for (int i = 0; i < 8; i++) begin
+      if (i < 4)
+        solo_read(busy, i, cycle + 6);
+      solo_read(walked, i, cycle + 6);
+    end
+    solo_drain(300, quiet);
+
+    start = cycle + 2;
+    first_edge = start + offset;
+    if (traffic >= 1)
+      solo_busy_traffic(busy, start);
+    if (traffic == 2) begin
+      solo_command(2'd1, walked, 1'b1, start);
+      solo_recalling[walked] = 1'b1;
+    end
+    for (int i = 0; i < count; i++) begin
+      bit way = gap == 8 ? 1'(i) : 1'(number % 2 && i == 1);
+      installed.push_back(region_at(16'h5A2 + 16 * number + i, gap == 8 ? 1 + i / 2 : 1 + i * (1 - number % 2)));
+      solo_install(installed[i], way, first_edge + (gap == 8 ? i : gap * i));
+    end
+    what = gap == 8 ? "eight INSTALLs in consecutive cycles"
+                    : $sformatf("INSTALLs of regions %h and %h %0d cycles apart", installed[0], installed[1], gap);
+    if (traffic > 0)
+      what = $sformatf("%0s, %0d cycles into %0s", what, offset,
+                       traffic == 1 ? "requests of a busy region" : "requests of a busy region and a recall walk");
+    solo_check(what, installed, first_edge + (gap == 8 ? 7 : gap));
+  endtask
+
   // Uncontended read hit latency of every bank from both ports
   task automatic test_latency();
     bit [22:0] region = region_at(16'h0C3, 11);
@@ -1486,6 +2079,9 @@ module rcc_top_tb;
     void'(queue_write(1, bank_line(a, 0, 0), 1'b1, rand256(), 32'h0F0F_0F0F));
     wait_idle();
     reg_expect(REG_EVT_HIT, data + 6);
+
+    phase("reads that wait for a fill or a region count as misses, not hits");
+    waiting_misses(a, region_at(16'h0DA, 22), 1);
 
     phase("STATUS.BUSY while a region waits for its grant");
     home.grant_hold = 1'b1;
@@ -1970,6 +2566,9 @@ module rcc_top_tb;
     wait_done(seq);
     wait_idle();
 
+    phase("a RECALL 1 to 8 cycles after a GRANT that arrives as a local eviction ends");
+    late_grant_recalls();
+
     // The grant answers after a fixed delay, so the sweep moves the read across the REPLY that
     // wakes the parked write.
     phase("a write parked on a region miss and requests to its line arriving across the REPLY");
@@ -2006,6 +2605,91 @@ module rcc_top_tb;
     wait_idle();
     home.recall_permille = 0;
     flush_and_compare();
+  endtask
+
+  // Two dirty regions of one set are held, and the home recalls both while a miss of a third
+  // evicts one of them. The GRANT of a region of another set reaches the allocator as that
+  // eviction ends, so the allocator has the eviction's end to handle between the GRANT and the
+  // banks' INSTALL, and the home recalls the region 1 to 8 cycles after its GRANT. A GRANT makes
+  // the region held (Specification, Region allocator), so the RECALL must recall the installed
+  // region and not be answered at once. The home model fails any READ or WRITEBACK of a region
+  // it has taken back, and a read afterwards must acquire the region again.
+  // The GRANT leaves 0 to 9 cycles after the eviction's first WRITEBACK, and the RECALL takes the
+  // odd delays at even offsets and the even ones at odd offsets. With two dirty lines in one bank
+  // the eviction ends about five cycles after that WRITEBACK, so a change of its timing calls for
+  // the sweep to be moved.
+  task automatic late_grant_recalls();
+    home.grant_delay_min = 4;
+    home.grant_delay_max = 4;
+    void'(home.recall_all());
+    wait_idle();
+    for (int k = 0; k < 40; k++) begin
+      bit [22:0] first = region_at(16'h660 + 4 * k, 18);
+      bit [22:0] second = region_at(16'h661 + 4 * k, 18);
+      bit [22:0] third = region_at(16'h662 + 4 * k, 18);
+      bit [22:0] late = region_at(16'h663 + 4 * k, 19);
+      bit [28:0] line = bank_line(late, 2, 1);
+      int offset = k / 4;
+      int delay = 1 + 2 * (k % 4) + offset % 2;
+      int acquires, writebacks;
+      longint start, seq;
+      if (k % 4 == 0)
+        phase($sformatf("GRANT %0d cycles after the eviction's first WRITEBACK, RECALL %0d, %0d, %0d and %0d cycles after the GRANT",
+                        offset, delay, delay + 2, delay + 4, delay + 6));
+      for (int i = 0; i < 2; i++) begin
+        void'(queue_write(i, bank_line(first, 1, i), 1'b0, rand256(), 32'hFFFF_FFFF));
+        void'(queue_write(1 - i, bank_line(second, 1, 2 + i), 1'b1, rand256(), 32'hFFFF_FFFF));
+      end
+      wait_idle();
+
+      // ACQUIRE waiting at the home
+      acquires = home.count_acquire;
+      home.grant_hold = 1'b1;
+      void'(queue_write(0, line, 1'(k), rand256(), 32'hFFFF_FFFF));
+      start = cycle;
+      while (home.count_acquire == acquires && cycle < start + 500)
+        @(posedge clk);
+      if (home.count_acquire == acquires)
+        fail($sformatf("a write to region %h sent no ACQUIRE in 500 cycles", late));
+
+      // eviction, with both regions recalled by the home while it walks
+      writebacks = home.count_writeback;
+      seq = queue_read(1, bank_line(third, 3, 0), 0, 1'b1);
+      while (results[seq].accept == 0 && cycle < start + 1000)
+        @(posedge clk);
+      cycles(10);
+      void'(home.recall(first));
+      void'(home.recall(second));
+      while (home.count_writeback == writebacks && cycle < start + 1500)
+        @(posedge clk);
+      if (home.count_writeback == writebacks)
+        fail($sformatf("region set of %h and %h: no writeback 500 cycles into the eviction by the miss of %h", first,
+                       second, third));
+
+      // GRANT at the end of the eviction, RECALL right behind it
+      cycles(offset);
+      home.grant_hold = 1'b0;
+      while (home.grant_edge_of(late) == 0 && cycle < start + 2000)
+        @(posedge clk);
+      cycles(delay);
+      if (!home.recall(late))
+        fail($sformatf("the home could not recall region %h after its GRANT", late));
+      wait_idle();
+
+      // everything back at the home, then the region must be acquired anew
+      void'(home.recall_all());
+      wait_idle();
+      acquires = home.count_acquire;
+      void'(queue_read(1, line));
+      wait_idle();
+      if (home.count_acquire - acquires != 1)
+        fail($sformatf("region %h, recalled %0d cycles after its GRANT: %0d ACQUIREs for a read after its RECALL_DONE, expected 1",
+                       late, delay, home.count_acquire - acquires));
+      void'(home.recall(late));
+      wait_idle();
+    end
+    home.grant_delay_min = 4;
+    home.grant_delay_max = 30;
   endtask
 
   // Recall: a fully dirty region drains while fills to other regions go on; recalls between a
@@ -3043,6 +3727,33 @@ module rcc_top_tb;
         void'(queue_write(i % 2, marked[i], 1'(i), rand256(), random_be()));
       random_traffic(200, pool, 50);
       wait_idle();
+    end
+
+    // The core side may have read the register before the reset falls, with the acknowledge
+    // still on its way, so the sweep meets the access at each stage of the crossing. The answer
+    // is PSLVERR or the register's value, never another value with OKAY (Interface, Core reset).
+    phase("an APB read of ID with the core reset falling at each ns of the access");
+    wait_idle();
+    for (int offset = 0; offset < 90; offset++) begin
+      realtime begun, fell;
+      branches = 1;
+      fork
+        begin
+          apb.access(1'b0, REG_ID, 32'd0, 4'b0, data, error, 1'b1);
+          branches--;
+        end
+      join_none
+      wait (apb_psel && apb_penable);
+      begun = $realtime;
+      #(1.0 * offset);
+      core_reset_assert();
+      fell = $realtime - begun;
+      wait (branches == 0);
+      if (!error && data != ID_VALUE)
+        fail($sformatf("APB read of ID with rst_n falling %0.2f ns after PENABLE rose: OKAY with %h, expected PSLVERR or %h",
+                       fell, data, ID_VALUE));
+      core_reset_release();
+      wait_core_ready();
     end
 
     // The second of two misses takes tracker entry 1, and the one request after the reset takes
