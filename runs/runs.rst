@@ -33,7 +33,8 @@ iteration. Run 21 is run 20 rebuilt in the main build folder, with byte-identica
 tree databases, and the global route stage's setup repair of ``971a0bc``; its global route row
 is read by a probe from the stage's database, and its route pass row counts the router's
 violations after the first pass. Run 22, from an empty build folder, adds the 320 ps data
-transition limit to the SDCs. ``rcc_top_placed.png`` is run 20's (written by ``flow/top/picture.py``).
+transition limit to the SDCs. Run 23, again from an empty build folder, is the mended RTL of
+``a622b71``. ``rcc_top_placed.png`` is run 23's (written by ``flow/top/picture.py``).
 
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC    Area (um2) Record
@@ -174,5 +175,7 @@ rcc_top 21  placed, main       -3.2      -6.2   +5.2   n/a       152,266  n/a   
             (first iteration)
 rcc_top 22  placed, data       -0.0      -0.0   +5.3   0.133     154,877  n/a    295,897    rcc_top_place_22.rst
             limit in the SDCs            ps
+rcc_top 23  placed, mended     -0.2      -0.2   +3.9   0.198     153,475  n/a    295,897    rcc_top_place_23.rst
+            RTL                          ps
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 

@@ -44,7 +44,7 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 |---|---|---|---|
 | Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles; every bank at its stated figure (10 to 12) | bench run `test=latency` at `ca4ac24`, `make latency-case` |
 | Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
-| Recall drain of a fully dirty region | about 128 egress beats | 210 cycles at seed 1, with other traffic running (215 at `933ed50`) | bench run `test=recall` at `abeed9f` |
+| Recall drain of a fully dirty region | about 128 egress beats | 128 beats: the run checks that the region's 64 lines are written back, two beats each. From the RECALL taken at `lnk_in` to the RECALL_DONE at `lnk_out`, 210 cycles at seed 1 with random requests to four other regions running | bench run `test=recall` at `b7d3e6e` |
 | Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +16.2 ps (sign-off, extracted; run 19 before the fix round: -39.1 ps on 3 endpoints) | bank run 20, `runs/rcc_bank_eco_20.rst` |
 | Bank hold at FF | slack at least 0 | +3.9 ps (sign-off, extracted) | bank run 20 |
 | Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over, worst 279.4 ps; clocks pass | bank run 20 |
@@ -53,17 +53,17 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
 | Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
 | Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
-| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 17.8% placed (run 22), 16.6% after the tree (run 20) | bank run 20, top runs 20 and 22 |
-| Top placed at SS | slack at least 0 | -0.0 ps, 1 endpoint, a merge register into port 0's response, with the 320 ps data limit in the SDCs (estimated wires; runs 20 and 21 without it: -3.2 ps, 2; run 14 with the channel between the west arm's columns open: -1.6 ps, 1) | top run 22, `runs/rcc_top_place_22.rst`; runs 20 and 21, `runs/rcc_top_cts_20.rst` |
+| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 20, top runs 20 and 23 |
+| Top placed at SS | slack at least 0 | -0.2 ps, 1 endpoint, `init_done` into an error counter, with the mended RTL (estimated wires; run 22 before the mend: -0.0 ps, 1; runs 20 and 21 without the 320 ps data limit: -3.2 ps, 2) | top run 23, `runs/rcc_top_place_23.rst`; run 22, `runs/rcc_top_place_22.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `abeed9f` | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `abeed9f` | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `b7d3e6e` | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `b7d3e6e` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
-| Top size | 16,000 cells planned | 139,568 cells synthesized, 45,645 flops (run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13 and 14 |
+| Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
 | Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
 | Top on global-route parasitics | slack at least 0, setup and hold | after the stage's setup repair of the worst tenth, setup -378.7 ps on 97 endpoints (bank 6's and 7's fill inputs; 2,017 before the repair); hold at FF -84.5 ps on 3,912, left for the repair after routing | top run 21, `runs/rcc_top_grt_21.rst` |
 | Top detailed routing | no violation | not routed: route pass 1 (the first iteration) left 95,933 violations (1 h 52 min on eight threads; run 20's trial: 95,449) | top run 21, `runs/rcc_top_route_21.rst` |
