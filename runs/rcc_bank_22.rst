@@ -1,0 +1,60 @@
+rcc_bank run 22: the mended RTL, through route and the ECO's first round
+=========================================================================
+
+Run 22 is the bank with the RTL of ``e415f41`` and the flow of bank run 21. The RTL changes are
+three. The recall drain waits for the descriptors that a tag sweep queues, installs wait in a
+four-entry queue instead of one register, and a request that waits behind an older entry of its
+line counts the miss that its lookup found. The build folder was empty, so ``make bank-views``
+ran from synthesis. Synthesis to the tree ran on eight threads. Route and the ECO rounds ran on
+twelve (``4cf9565``), since the bank was the only long run on the machine until the top's tree
+could start. Logs were kept outside the repository.
+
+============================== ============ ==================================================
+Stage                          Time         Result
+============================== ============ ==================================================
+synthesis, floorplan,          6 min        35,803 cells placed, 53.5% utilization; setup +27.0
+placement                                   ps at SS, hold at FF -0.1 ps on 4 endpoints
+                                            (estimated wires, ideal clock), SLVT 25.1%
+clock tree                     2 min        40,841 cells, SLVT 22.1%; setup -4.7 ps on 2 fill
+                                            inputs, hold at FF +6.9 ps
+global and detailed route      62 min       16,841 violations after the first iteration, 0 at
+                                            the end (detailed route 54 min 41 s, 21.0 GB)
+ECO, first round               74 min       before repair setup -60.0 ps, hold at FF +6.0 ps;
+                                            794 Vt swaps, 2 cells added, 999 nets changed;
+                                            every signal net routed again, 0 faults; after it
+                                            setup -6.8 ps (3 fill inputs), hold at FF +1.6
+                                            ps, 3 slew violations
+ECO, fix round                 see below    122 Vt swaps, 13 cells added, 1 resized, 241 nets
+                                            routed again
+============================== ============ ==================================================
+
+Bank run 21, with the RTL before the mend, read -59.2 ps and +3.8 ps before the first round's
+repair and -36.1 ps and +3.9 ps after it (``rcc_bank_21.rst``).
+
+The fix round
+-------------
+
+The fix round's route printed DRT-1231 on ``u_lookup/s2_region[37]`` SE once, at the start of
+its first iteration, and went on routing; in runs 20 and 21 the same message had stopped the
+route and made the stage start again. After its full schedule of iterations the route kept
+three M3 spacing faults between two nets that the repair had made and the power rails, at x 51.1
+to 51.3 um and y 6.2 to 7.6 um, near the south edge with the ports:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:net8682
+       bbox = (51.1050, 7.5430) - (51.1200, 7.5770) on Layer M3
+   violation type: Metal Spacing
+       srcs: net:VDD net:net11263
+       bbox = (51.2970, 6.1930) - (51.3000, 6.2270) on Layer M3
+
+The stage's own rounds for such faults then ran: an obstruction over each fault and its two nets
+routed again, the nets routed again, and a move of the cells beside the faults, which found
+none that could move. Each round runs the router's full schedule. The round was still running
+when this record was written.
+
+Not run
+-------
+
+The final stage, the views and ``make signoff-bank`` need a clean fix round and have not run.

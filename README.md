@@ -60,8 +60,8 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.2% at `f0a017a` (98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `b7d3e6e` | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `f0a017a` (16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `b7d3e6e` | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.4% at `b7d3e6e` (99.2% of branches at `f0a017a`, 98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `b7d3e6e` | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `b7d3e6e` (also at `f0a017a`; 16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `b7d3e6e` | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
 | Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
@@ -264,6 +264,10 @@ Open:
   stuck at 0 (a FILL that no tracker entry waits for), the queue RAM's write enable stuck at 1,
   the bank's repeated region miss while parked, one install a cycle late, and the replacement
   counter moving on hits (victim choice is free).
+- The bank's draw at `b7d3e6e` (29 of 30, 17 of 20) also leaves `chosen_landed` in
+  `rcc_bank_tracker` stuck at 1. The mutant lets an entry whose fill landed in that very cycle
+  issue one cycle early, which is still correct; only a cycle-exact check of the miss latency
+  would see it, and the specification gives no miss latency. No better test has been written.
 - Uncovered bank lines that depend on timing: a miss that takes a clean way during a tag sweep
   (`rcc_bank_lookup.sv:688`), and a COMPLETE waiting for egress queue room
   (`rcc_bank_walker.sv:162`). The READ waiting for room is reached in the bank's bench at
