@@ -10,19 +10,26 @@ an APB4 register file.
 
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
-The design is **not signed off** as a whole. The partition is: bank run 20 ends `SIGNOFF PASS`
-(27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF, `runs/rcc_bank_eco_20.rst`). The top is not
-routed, has no GDS and has had no whole sign-off run.
+The design is **not signed off** as a whole. The partition was signed off before the latest RTL
+change: bank run 20 ends `SIGNOFF PASS` (27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF,
+`runs/rcc_bank_eco_20.rst`). The RTL has changed since (see Closed), and the partition with the
+mended RTL is not yet signed off. The top is not routed, has no GDS and has had no whole sign-off
+run.
 
-The build folder was lost before the latest session, so every result is being built again from
-the committed files. Bank run 21 is run 20 rebuilt: its tree database is byte for byte the
-earlier one, and its two ECO rounds gave run 19's and run 20's figures (fix round: setup +17.3
-ps, hold +3.9 ps; `runs/rcc_bank_21.rst`), and its final database, GDS and views were written.
-It has had no sign-off run of its own; run 20's sign-off stands for the same flow. Top run 22 adds a 320 ps
-data transition limit to the top's SDCs (`da8bd7d`), because the banks' views give their inputs
-no limit and a fill bus crossing two banks had reached 2.46 ns at the pins in run 21. It placed
-at -0.0 ps on one endpoint with 154,877 cells (`runs/rcc_top_place_22.rst`); its tree stage
-started on bank run 21's views as the session closed.
+The latest session mended five faults in the RTL and found by the bench: a recall that hung
+after a dropped descriptor (`e415f41`), installs lost at the partition's ports when closer than
+four cycles (`e415f41`), waiting requests counted as hits (`e415f41`), a home RECALL between a
+GRANT and its INSTALL answered at once (`dc16a84`, `a622b71`), and an APB read cut by a core
+reset that ended OKAY with data 0 (`dc16a84`). The bench has a case for each, seen to fail on the
+RTL before the mend (`b7d3e6e`). Flat timing now applies the partition's SRAM derate
+(`ff284f5`), and the bank's sign-off configuration holds the port entries of Port budgets
+(`742625e`). The build folder was empty again, so both levels started from synthesis. Bank run
+22 routed with no fault and ran the ECO's first round (setup -6.8 ps, hold +1.6 ps at FF, three
+slew violations); its fix round's incremental route kept three M3 spacing faults against the
+rails near the south edge, so the stage failed and no final database, views or sign-off run
+exist for it (`runs/rcc_bank_22.rst`). Top run 23 placed the mended RTL at -0.2 ps on one
+endpoint with 153,475 cells (`runs/rcc_top_place_23.rst`); its tree stage waits for the bank's
+views.
 
 From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
 ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
@@ -33,7 +40,8 @@ mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router
 (`653c59a`), and now break only before iterations that rip up every net (`5d971b8`): pass 2
 runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
 (`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
-from commits `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
+from commits `b7d3e6e` (bench, coverage and mutant draws), `4cf9565` (bank run 22), `a622b71`
+(top run 23), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
 tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
 ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
 (bank run 20), and the runs named beside them.
@@ -77,6 +85,30 @@ Closed:
   region messages 1.2 M states in 108 s, bank pipeline 6.3 M states in 222 s, no error).
 - Full-size RTL of both levels. All sixteen bench runs pass, and the bench builds in about three
   minutes.
+- Five RTL faults mended, each with a bench case that fails on `8965cea` and passes at
+  `b7d3e6e` (`make test`'s bench, coverage and mutant items run at `b7d3e6e` in a second checkout,
+  and its lock item on its own):
+  - A recall whose bank had one or two dirty lines, one descriptor dropped for a double error,
+    never completed. The drain now also waits for the descriptors that the tag sweep queues
+    (`rcc_bank_walker`). Case: `test=workload`, bank 3.
+  - A second INSTALL within three cycles overwrote the first at the partition's ports. Installs
+    now wait in a four-entry queue (`rcc_bank_lookup`). Case: `test=workload`, a stand-alone
+    copy of `rcc_bank` driven at its ports, 31 cases.
+  - A request that waited behind an older entry of its line was counted as a hit. It now counts
+    what its lookup found. Case: `test=registers` and `test=workload`.
+  - A home RECALL between a GRANT and the banks' INSTALL got RECALL_DONE at once while the cache
+    went on to use the region. A GRANT now makes the entry held (`rcc_top_allocator`). Case:
+    `test=regions`, 40 rounds.
+  - An APB read cut by a core reset could end OKAY with data 0. The bridge's result registers are
+    out of the core reset and an access waits for initialization (`rcc_top_apb_bridge`). Case:
+    `test=core_reset`, the reset swept over the access in 1 ns steps.
+- Flat timing applies the partition SDC's own derates to the partition's cells (the SRAMs'
+  0.90/1.10); a miniature case with a slower partition derate fails and one it cannot apply
+  stops the script (`make check-cases`, 14 of 14 at `ff284f5`). Flat timing itself has not run
+  on a routed top.
+- The bank's sign-off configuration holds the port entries of Port budgets (func output
+  [-0.015, 0.70], shift [0.0, 7.0] and [-0.015, 7.0]); the early run on bank run 22's placement
+  passes lock, placement, exceptions, constrained and sdc with them.
 - The bank through synthesis, floorplan, scan stitching, placement, clock tree with a clock
   buffer at each SRAM, global and detailed routing (no violation), GDS and hand-off views
   (`make bank-views`: LEF, Liberty at SS, FF and TT one corner a session, netlist, SPEF, SDC,
@@ -173,12 +205,26 @@ Closed:
 
 Open:
 
+- The partition with the mended RTL is not signed off. Bank run 22's fix round failed on three
+  M3 spacing faults against the rails at x 51 um near the south edge, on nets of input hold
+  buffers, after its incremental route and the stage's three fault rounds
+  (`runs/rcc_bank_22.rst`). The next run needs a fix-round route that ends clean and keeps the
+  repair's timing; a trial that routes every net in the fix round was started as the session
+  closed, and its result is not recorded here.
+- The top's tree, route, ECO, GDS, sign-off, flat timing and routed scan run wait for the
+  partition's views.
+- The install cases at the partition's ports do not fail on the old RTL for two INSTALLs three
+  cycles apart, which the old RTL loses only when lookup stays busy three cycles in a row; the
+  bench's traffic did not make that happen. The GRANT-then-RECALL case hit the old fault only in
+  a narrow window of GRANT offsets and RECALL delays, and its sweep must move if the eviction's
+  timing changes.
 - The bank's scan stitching still leaves a `scan_in` port with no buffer when the flow gave it
   none (chain 1 since placement). The ECO's fix round buffers it after routing, and the top's
   placement buffers its own inputs after stitching. Fixing the stitching itself would rebuild the
   bank from its floorplan.
-- The fix round's route stops once with DRT-1231 on a flop's SE pin of a net that it did not
-  change, and routes again without that wire (17.6 minutes lost in run 20).
+- The fix round's route reports DRT-1231 on a flop's SE pin of a net that it did not change. In
+  runs 20 and 21 it stopped and routed again without that wire (17.6 minutes lost in run 20); in
+  run 22 it went on routing.
 - The top is not routed. Its detailed route runs in passes (`make top-route-passes`). Pass 1
   (`flow/top/route_pass.tcl`) is the router's first iteration from the global routes: run 21's
   left 95,933 violations, 500 to 2,355 in each 40 um square along the spine and mostly M2
