@@ -57,6 +57,9 @@ to take it.
 
 The placement picture (``rcc_top_placed.png``, by ``flow/top/picture.py``) is this run's.
 
+``signoff run signoff/rcc_top.toml --early`` on the new synthesized netlist passes lock,
+exceptions, sdc and constrained.
+
 Not run
 -------
 
