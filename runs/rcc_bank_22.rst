@@ -51,10 +51,37 @@ to 51.3 um and y 6.2 to 7.6 um, near the south edge with the ports:
 
 The stage's own rounds for such faults then ran: an obstruction over each fault and its two nets
 routed again, the nets routed again, and a move of the cells beside the faults, which found
-none that could move. Each round runs the router's full schedule. The round was still running
-when this record was written.
+none that could move. Each round runs the router's full schedule. The faults stayed, and the
+stage failed after 1 h 53 min (``5_5_fix-failed.odb``). The nets are the outputs of two input
+hold buffers (``hold8683``, ``hold11264``) among the input buffers and fill registers by the
+ports.
+
+A trial of the fix round that routes every signal net
+-----------------------------------------------------
+
+A copy of the build folder in a scratch folder ran the same fix round with ``ECO_REROUTE=all``
+on the make command line, the setting of the first round, on twelve threads. It is a trial and
+not part of the flow; its figures are from the round's own extraction.
+
+============================== ============ ============
+Fix round trial (SS setup, FF  before       after
+hold, extracted)
+============================== ============ ============
+setup WNS                      -6.8 ps      -1.9 ps
+setup TNS                      -12.0 ps     -1.9 ps
+hold WNS at FF                 +1.6 ps      +0.5 ps
+hold WNS at SS                 +24.0 ps     +29.8 ps
+max slew violations            3            0
+router faults                  n/a          0
+============================== ============ ============
+
+The route of all 43,171 signal nets took 58 minutes from 16,466 faults after the first
+iteration to none. The repair aims at +20 ps, and the new wires took one path back to -1.9 ps,
+as routing every net did to the first round in runs 19 and 21. Neither form of the fix round
+gives a database that meets setup, so the flow was not changed.
 
 Not run
 -------
 
-The final stage, the views and ``make signoff-bank`` need a clean fix round and have not run.
+The final stage, the views and ``make signoff-bank`` need a fix round that routes clean and
+meets setup, and have not run.

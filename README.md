@@ -208,9 +208,10 @@ Open:
 - The partition with the mended RTL is not signed off. Bank run 22's fix round failed on three
   M3 spacing faults against the rails at x 51 um near the south edge, on nets of input hold
   buffers, after its incremental route and the stage's three fault rounds
-  (`runs/rcc_bank_22.rst`). The next run needs a fix-round route that ends clean and keeps the
-  repair's timing; a trial that routes every net in the fix round was started as the session
-  closed, and its result is not recorded here.
+  (`runs/rcc_bank_22.rst`). A trial of the fix round that routes every net, as the first round
+  does, ended with no fault, no slew violation and hold +0.5 ps at FF, but setup -1.9 ps on one
+  endpoint on its own extraction. The next run needs a fix round that routes clean and keeps the
+  repair's timing.
 - The top's tree, route, ECO, GDS, sign-off, flat timing and routed scan run wait for the
   partition's views.
 - The install cases at the partition's ports do not fail on the old RTL for two INSTALLs three
