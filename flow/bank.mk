@@ -22,7 +22,7 @@ BANK_STAMP_SETTINGS = NUM_CORES=$(BANK_THREADS) $(patsubst $(BANK_ROOT)/%,%,$(BA
 # Routing and the ECO rounds run on twelve threads, since from the tree on the bank
 # is the only long run on the machine until the top's tree can start. The setting
 # is private to those stages, so the stages before them keep eight.
-bank-route bank-eco bank-fix: private BANK_THREADS = 12
+bank-route bank-eco bank-fix bank-vt: private BANK_THREADS = 12
 
 # The stage goals given to ORFS must run in order, also under make -j.
 BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -46,6 +46,7 @@ BANK_ROUTE_INPUTS     = $(BANK_SETUP_INPUTS)
 BANK_ECO_INPUTS       = $(BANK_SETUP_INPUTS) $(BANK_FLOW)/eco.mk $(BANK_FLOW)/eco.tcl
 BANK_FIX_INPUTS       = $(BANK_ECO_INPUTS) $(BANK_FLOW)/eco_fix.mk $(BANK_FLOW)/eco_ports.tcl \
                         $(BANK_COMMON)/port_buffers.tcl
+BANK_VT_INPUTS        = $(BANK_FIX_INPUTS) $(BANK_FLOW)/eco_vt.mk $(BANK_FLOW)/eco_vt.tcl
 BANK_FINAL_INPUTS     = $(BANK_SETUP_INPUTS)
 BANK_VIEW_INPUTS      = $(BANK_SETUP_INPUTS)
 
@@ -62,7 +63,7 @@ define bank_stage
 	fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-fix bank-final bank-views bank-check \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-fix bank-vt bank-final bank-views bank-check \
         bank-image bank-early bank-clean
 
 bank-synth:
@@ -120,15 +121,27 @@ bank-eco: bank-route
 	$(call bank_stage,eco,route,$(BANK_ECO_INPUTS),$(BANK_WORK)/eco.odb, \
 	  $(call bank_eco_round,eco.mk,5_4_eco) && cp $(BANK_RESULTS)/5_4_eco.odb $(BANK_WORK)/eco.odb)
 
-# The fix round repairs again on the first round's extracted wires and routes only the nets that
-# it changed (eco_fix.mk).
+# The fix round repairs again on the first round's extracted wires and routes every signal net
+# again (eco_fix.mk).
 bank-fix: bank-eco
 	$(call bank_stage,fix,eco,$(BANK_FIX_INPUTS),$(BANK_WORK)/fix.odb, \
 	  $(call bank_eco_round,eco_fix.mk,5_5_fix) && cp $(BANK_RESULTS)/5_5_fix.odb $(BANK_WORK)/fix.odb)
 
+# The Vt round swaps cells on the paths still under its margin for faster-Vt twins of the same
+# footprint, and keeps every wire (eco_vt.mk).
+bank-vt: bank-fix
+	$(call bank_stage,vt,fix,$(BANK_VT_INPUTS),$(BANK_WORK)/vt.odb, \
+	  rm -f $(BANK_RESULTS)/5_6_vt.odb $(BANK_RESULTS)/5_6_vt.sdc && \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_FLOW)/eco_vt.mk \
+	    WORK_HOME=$(BANK_WORK) BANK_BUILD=$(BANK_WORK) $(BANK_SETTINGS) \
+	    DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(BANK_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_vt && \
+	  cp $(BANK_RESULTS)/5_6_vt.odb $(BANK_RESULTS)/5_route.odb && \
+	  cp $(BANK_RESULTS)/5_6_vt.sdc $(BANK_RESULTS)/5_route.sdc && \
+	  cp $(BANK_RESULTS)/5_6_vt.odb $(BANK_WORK)/vt.odb)
+
 # Density fill, the final database with its extracted parasitics, and the GDS.
-bank-final: bank-fix
-	$(call bank_stage,final,fix,$(BANK_FINAL_INPUTS),$(BANK_WORK)/final.odb $(BANK_WORK)/final.gds, \
+bank-final: bank-vt
+	$(call bank_stage,final,vt,$(BANK_FINAL_INPUTS),$(BANK_WORK)/final.odb $(BANK_WORK)/final.gds, \
 	  $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	    do-6_report do-gds && \
 	  cp $(BANK_RESULTS)/6_final.odb $(BANK_WORK)/final.odb && \

@@ -1,0 +1,13 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# POST-ROUTE ECO, VT ROUND (eco_vt.tcl)
+# Faster-Vt twins of cells on the paths that the fix round's extraction
+# leaves under the margin. The round keeps every wire, so the margin only has
+# to cover the difference between this timing and sign-off's own, which was
+# about 4 ps on bank run 14.
+export ECO_SOURCE          = 5_5_fix
+export ECO_SOURCE_SDC      = 5_5_fix
+export ECO_SPEF            = 5_5_fix_after.spef
+export ECO_RESULT          = 5_6_vt
+export ECO_VT_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN     = 3
