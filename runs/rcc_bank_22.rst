@@ -1,5 +1,5 @@
-rcc_bank run 22: the mended RTL, through route and the ECO's first round
-=========================================================================
+rcc_bank run 22: the mended RTL, through the ECO rounds to sign-off
+===================================================================
 
 Run 22 is the bank with the RTL of ``e415f41`` and the flow of bank run 21. The RTL changes are
 three. The recall drain waits for the descriptors that a tag sweep queues, installs wait in a
@@ -56,16 +56,17 @@ stage failed after 1 h 53 min (``5_5_fix-failed.odb``). The nets are the outputs
 hold buffers (``hold8683``, ``hold11264``) among the input buffers and fill registers by the
 ports.
 
-A trial of the fix round that routes every signal net
------------------------------------------------------
+The fix round, routing every signal net
+---------------------------------------
 
-A copy of the build folder in a scratch folder ran the same fix round with ``ECO_REROUTE=all``
-on the make command line, the setting of the first round, on twelve threads. It is a trial and
-not part of the flow; its figures are from the round's own extraction.
+A copy of the build folder in a scratch folder then ran the same fix round with
+``ECO_REROUTE=all`` on the make command line, the setting of the first round, on twelve
+threads. Its repair database is byte for byte the failed stage's. Figures are from the round's
+own extraction:
 
 ============================== ============ ============
-Fix round trial (SS setup, FF  before       after
-hold, extracted)
+Fix round (SS setup, FF hold,  before       after
+extracted)
 ============================== ============ ============
 setup WNS                      -6.8 ps      -1.9 ps
 setup TNS                      -12.0 ps     -1.9 ps
@@ -76,12 +77,58 @@ router faults                  n/a          0
 ============================== ============ ============
 
 The route of all 43,171 signal nets took 58 minutes from 16,466 faults after the first
-iteration to none. The repair aims at +20 ps, and the new wires took one path back to -1.9 ps,
-as routing every net did to the first round in runs 19 and 21. Neither form of the fix round
-gives a database that meets setup, so the flow was not changed.
+iteration to none. The repair aims at +20 ps, and the new wires took one path back to -1.9 ps
+(``fill_data[30]`` into ``u_ingress/fill_in_data[30]``, four hold buffers and the port buffer on
+11.8 fF of wire), as routing every net did to the first round in runs 19 and 21.
 
-Not run
--------
+``c2b2907`` makes that setting the fix round's (``eco_fix.mk``) and adds a Vt round after it
+(``eco_vt.tcl``, ``make bank-vt``). The trial's results, logs and reports were copied into the
+main build folder and the fix stage's stamp was written for the committed inputs, instead of
+running the same hour again; the rest of the run is ``make bank-views`` and
+``make signoff-bank`` from there.
 
-The final stage, the views and ``make signoff-bank`` need a fix round that routes clean and
-meets setup, and have not run.
+The Vt round
+------------
+
+An ASAP7 cell and its faster-Vt twin differ only in the implant layer of the LEF, so a swap
+keeps every wire and the extraction after it sees the same wires. The round reads the fix
+round's extraction, and on each endpoint under 10 ps takes the swap on its worst path that
+gains most, as long as the worst hold at FF and SS and the worst setup do not get worse. It
+ran in 2.5 minutes:
+
+============================================= ========================== ==========
+Endpoint                                      Swap                       Setup gain
+============================================= ========================== ==========
+``u_ingress/fill_in_data[30]``                ``hold11108`` R to L       +11.6 ps
+``u_ingress/fill_in_data[30]``                ``input325`` L to SL       +11.8 ps
+``u_ingress/fill_in_data[155]``               ``hold11668`` R to L       +16.2 ps
+``u_ingress/fill_in_data[140]``               ``hold8369`` R to L        +16.7 ps
+``u_data/g_merge[1].u_gate/u_cell/ENA``       ``u_data/_07452_`` R to L  +9.3 ps
+============================================= ========================== ==========
+
+After the round its own extraction reads setup +10.4 ps, hold +0.5 ps at FF and +29.8 ps at
+SS, and no slew or capacitance violation.
+
+Sign-off
+--------
+
+``make signoff-bank`` (``signoff run signoff/rcc_bank.toml --record -j 8``, 18 minutes, beside
+the top's tree stage on four threads) ends ``SIGNOFF PASS rcc_bank: 27 passed``.
+
+============================== ==========================================================
+Figure                         Run 22 (RTL ``e415f41``, flow ``c2b2907``)
+============================== ==========================================================
+setup WNS at SS                +13.0 ps, ``fill_data[143]`` into ``u_ingress/fill_in_data[143]``
+hold WNS at FF                 +0.5 ps, ``u_ingress/input_data[121]`` into
+                               ``input_data[124]`` (scan path)
+cells, final (SLVT share)      42,029 (22.8%, ``make check-physical-bank``)
+utilization, placed            53.5% (target 54%)
+power, workload traffic        56.39 mW over 12,616 ns
+scan shift                     4 of 4 chains, 7,093 scan flops, none off a chain; the
+                               cut-link case fails as it must (``make scan-bank``)
+============================== ==========================================================
+
+The mutant draw leaves survivors 13, 90, 97 and 105, which the README lists. DRC ran on 52 of
+the die's 256 windows. The equivalence and RTL checks compare with ``scan_en`` at 0 only.
+``rcc_bank_routed.png`` is run 22's final database. Flat timing across both levels needs the
+routed top and has not run.
