@@ -10,11 +10,9 @@ an APB4 register file.
 
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
-The design is **not signed off** as a whole. The partition was signed off before the latest RTL
-change: bank run 20 ends `SIGNOFF PASS` (27 checks, setup +16.2 ps at SS, hold +3.9 ps at FF,
-`runs/rcc_bank_eco_20.rst`). The RTL has changed since (see Closed), and the partition with the
-mended RTL is not yet signed off. The top is not routed, has no GDS and has had no whole sign-off
-run.
+The design is **not signed off** as a whole. The partition with the current RTL is: bank run 22
+ends `SIGNOFF PASS` (27 checks, setup +13.0 ps at SS, hold +0.5 ps at FF,
+`runs/rcc_bank_22.rst`). The top is not routed, has no GDS and has had no whole sign-off run.
 
 The latest session mended five faults in the RTL and found by the bench: a recall that hung
 after a dropped descriptor (`e415f41`), installs lost at the partition's ports when closer than
@@ -23,13 +21,13 @@ GRANT and its INSTALL answered at once (`dc16a84`, `a622b71`), and an APB read c
 reset that ended OKAY with data 0 (`dc16a84`). The bench has a case for each, seen to fail on the
 RTL before the mend (`b7d3e6e`). Flat timing now applies the partition's SRAM derate
 (`ff284f5`), and the bank's sign-off configuration holds the port entries of Port budgets
-(`742625e`). The build folder was empty again, so both levels started from synthesis. Bank run
-22 routed with no fault and ran the ECO's first round (setup -6.8 ps, hold +1.6 ps at FF, three
-slew violations); its fix round's incremental route kept three M3 spacing faults against the
-rails near the south edge, so the stage failed and no final database, views or sign-off run
-exist for it (`runs/rcc_bank_22.rst`). Top run 23 placed the mended RTL at -0.2 ps on one
-endpoint with 153,475 cells (`runs/rcc_top_place_23.rst`); its tree stage waits for the bank's
-views.
+(`742625e`). Bank run 22 carries the mended RTL through
+routing, the ECO's first round and a fix round that now routes every signal net again, since
+its incremental route had kept three M3 spacing faults against the rails. A new Vt round then
+gives cells on the paths still under 10 ps their faster-Vt twins, which keep every wire
+(`c2b2907`, `flow/bank/eco_vt.tcl`): 5 swaps took setup from -1.9 to +10.4 ps on the round's own
+extraction. Top run 23 placed the mended RTL at -0.2 ps on one endpoint with 153,475 cells
+(`runs/rcc_top_place_23.rst`), and its tree stage runs on bank run 22's views.
 
 From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
 ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
@@ -40,7 +38,7 @@ mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router
 (`653c59a`), and now break only before iterations that rip up every net (`5d971b8`): pass 2
 runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
 (`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
-from commits `b7d3e6e` (bench, coverage and mutant draws), `4cf9565` (bank run 22), `a622b71`
+from commits `b7d3e6e` (bench, coverage and mutant draws), `c2b2907` (bank run 22), `a622b71`
 (top run 23), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
 tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
 ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
@@ -53,15 +51,15 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles; every bank at its stated figure (10 to 12) | bench run `test=latency` at `ca4ac24`, `make latency-case` |
 | Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
 | Recall drain of a fully dirty region | about 128 egress beats | 128 beats: the run checks that the region's 64 lines are written back, two beats each. From the RECALL taken at `lnk_in` to the RECALL_DONE at `lnk_out`, 210 cycles at seed 1 with random requests to four other regions running | bench run `test=recall` at `b7d3e6e` |
-| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +16.2 ps (sign-off, extracted; run 19 before the fix round: -39.1 ps on 3 endpoints) | bank run 20, `runs/rcc_bank_eco_20.rst` |
-| Bank hold at FF | slack at least 0 | +3.9 ps (sign-off, extracted) | bank run 20 |
-| Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over, worst 279.4 ps; clocks pass | bank run 20 |
-| Bank DRC | none | 0 in the router; sign-off: PASS (52 of 256 windows) | bank run 20 |
-| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD at tag SRAM 2 | bank run 20 |
-| Bank power, workload activity | none set | 56.2 mW over the workload's traffic (0 to 12,616 ns) | bank run 20 |
-| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19 and 20 |
-| Partition utilization | 54% | 53.4% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 20 |
-| SLVT share | at most 25% | bank 22.5% in the final database (`make check-physical-bank`); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 20, top runs 20 and 23 |
+| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +13.0 ps (sign-off, extracted; +16.2 ps in run 20 before the RTL mend) | bank run 22, `runs/rcc_bank_22.rst` |
+| Bank hold at FF | slack at least 0 | +0.5 ps (sign-off, extracted, a scan path; +3.9 ps in run 20) | bank run 22 |
+| Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over; clock slew 40.8 ps | bank run 22 |
+| Bank DRC | none | 0 in the router; sign-off: PASS (52 of 256 windows) | bank run 22 |
+| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD | bank run 22 |
+| Bank power, workload activity | none set | 56.4 mW over the workload's traffic (0 to 12,616 ns) | bank run 22 |
+| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19, 20 and 22 |
+| Partition utilization | 54% | 53.5% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 22 |
+| SLVT share | at most 25% | bank 22.8% in the final database (`make check-physical-bank`); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 22, top runs 20 and 23 |
 | Top placed at SS | slack at least 0 | -0.2 ps, 1 endpoint, `init_done` into an error counter, with the mended RTL (estimated wires; run 22 before the mend: -0.0 ps, 1; runs 20 and 21 without the 320 ps data limit: -3.2 ps, 2) | top run 23, `runs/rcc_top_place_23.rst`; run 22, `runs/rcc_top_place_22.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
@@ -118,15 +116,19 @@ Closed:
   electrical, corners, crossings, LVS, bench, coverage, clocks, constrained, SDC, routing,
   gate-level simulation, power, DRC, IR, mutants and RTL pass; slack is open.
 - The bank's coverage and both mutant draws.
-- The partition's sign-off. Bank run 20 ends `SIGNOFF PASS` with 27 checks
-  (`runs/rcc_bank_eco_20.rst`). Its post-route ECO (`flow/bank/eco.tcl`) runs two rounds. The
-  first, `make bank-eco`, repairs on extracted parasitics, mostly by giving the input ports' hold
-  chains a faster Vt, and routes every signal net again from its global routes, because an
-  incremental route of its 636 changed nets kept one M3 fault through bank runs 15 to 18. The
-  fix round, `make bank-fix`, repairs again on the first round's extracted wires, buffers input
-  ports that meet logic directly (`flow/common/port_buffers.tcl`), and routes only its 211
-  changed nets. Sign-off read setup +16.2 ps at SS, hold +3.9 ps at FF, no slew violation and
-  0.78% IR drop, where run 19 without the fix round read -39.1 ps on three inputs.
+- The partition's sign-off with the current RTL. Bank run 22 ends `SIGNOFF PASS` with 27 checks
+  (`runs/rcc_bank_22.rst`; run 20 passed with the RTL before the mend). Its post-route ECO runs
+  three rounds. The first, `make bank-eco` (`flow/bank/eco.tcl`), repairs on extracted
+  parasitics, mostly by giving the input ports' hold chains a faster Vt, and routes every signal
+  net again from its global routes, because an incremental route of its 636 changed nets kept
+  one M3 fault through bank runs 15 to 18. The fix round, `make bank-fix`, repairs again on the
+  first round's extracted wires, buffers input ports that meet logic directly
+  (`flow/common/port_buffers.tcl`), and also routes every signal net again, since its
+  incremental route of 241 nets kept three M3 faults in run 22. The Vt round, `make bank-vt`
+  (`flow/bank/eco_vt.tcl`), swaps cells on paths under 10 ps for faster-Vt twins, which share
+  every routing shape, so no wire moves. Sign-off read setup +13.0 ps at SS, hold +0.5 ps at FF,
+  no slew violation and 0.78% IR drop. In run 22 the fix round's database was made in a copy of
+  the build folder with the committed settings and copied in (the record says so).
 - The latency run fails when a bank's read hit is off its stated figure (design review, Fourth
   review, item 5). `make latency-case` shows that a copy of the top with bank 3's responses
   landed on the spine (13 cycles, within the limit) fails it.
@@ -135,8 +137,8 @@ Closed:
   of `bf0e3bf` and an empty HOME it passed in 14 minutes 26 seconds beside other runs (34
   minutes before). A port check holds the stub to the placed bank and fails on a stub without
   `scan_en`; the top's netlist from the stub was byte-identical to the one from the abstract.
-- Scan shift through the 4 chains of bank run 20's final database (`make scan-bank`; the cut-link
-  case also cuts a chain that starts at a hold buffer).
+- Scan shift through the 4 chains of bank run 22's final database (`make scan-bank`, 7,093 scan
+  flops; the cut-link case also cuts a chain that starts at a hold buffer).
 - The project's own checks, each seen to fail on a bad input (`tests/cases`): the four-state
   reset check in Icarus (`make reset-check`, 21 outputs known after each reset), scan shift
   through every chain (`make scan-bank`, `make scan-top`: 4 bank chains and 36 top chains pass
@@ -205,15 +207,10 @@ Closed:
 
 Open:
 
-- The partition with the mended RTL is not signed off. Bank run 22's fix round failed on three
-  M3 spacing faults against the rails at x 51 um near the south edge, on nets of input hold
-  buffers, after its incremental route and the stage's three fault rounds
-  (`runs/rcc_bank_22.rst`). A trial of the fix round that routes every net, as the first round
-  does, ended with no fault, no slew violation and hold +0.5 ps at FF, but setup -1.9 ps on one
-  endpoint on its own extraction. The next run needs a fix round that routes clean and keeps the
-  repair's timing.
-- The top's tree, route, ECO, GDS, sign-off, flat timing and routed scan run wait for the
-  partition's views.
+- Bank hold at FF is +0.5 ps in the partition's sign-off (run 22), on the scan input of
+  `u_ingress/input_data[124]`. Flat timing across levels can read hold inside a block a few
+  picoseconds worse than the block alone does, so it may find this path short; it has not run.
+- The top's route, ECO, GDS, sign-off, flat timing and routed scan run are still to come.
 - The install cases at the partition's ports do not fail on the old RTL for two INSTALLs three
   cycles apart, which the old RTL loses only when lookup stays busy three cycles in a row; the
   bench's traffic did not make that happen. The GRANT-then-RECALL case hit the old fault only in
@@ -226,6 +223,9 @@ Open:
 - The fix round's route reports DRT-1231 on a flop's SE pin of a net that it did not change. In
   runs 20 and 21 it stopped and routed again without that wire (17.6 minutes lost in run 20); in
   run 22 it went on routing.
+- The fix round's incremental route, around the first round's wires, is what kept the M3
+  faults in bank runs 15 to 18 and 22; routing every net avoids them but costs about an hour
+  and moves long port wires (one path lost 25 ps in run 22, which the Vt round took back).
 - The top is not routed. Its detailed route runs in passes (`make top-route-passes`). Pass 1
   (`flow/top/route_pass.tcl`) is the router's first iteration from the global routes: run 21's
   left 95,933 violations, 500 to 2,355 in each 40 um square along the spine and mostly M2
@@ -277,10 +277,6 @@ Open:
   half perimeter. Among two-pin nets only 3 of 40 clock nets detour in run 19 and 2 of 46 in run
   20, though the partition clock chains' nets are among them (91 um between repeaters, up to
   300 um routed). Routing the clock on M2 to M7 made hold worse (8,573 endpoints, -183.2 ps).
-- Bank hold at FF is +3.9 ps in the bank's own sign-off (run 20), and the bank's ECO repairs hold
-  to a 3 ps margin. Flat timing across levels can read hold inside a block a few picoseconds
-  worse than the block alone does, so the flat timing check may find bank-internal hold misses
-  that the partition's sign-off passes. It has not run, since it needs the routed top.
 - A rebuild from an empty folder is long: bank run 21 took about four hours on eight threads,
   beside other runs, from synthesis to the end of its first ECO round (detailed route 1 h 54 min,
   the ECO's route of every signal net 1 h 35 min), and its fix round about an hour more. The
@@ -331,9 +327,9 @@ Open:
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
 - `make signoff` has not run as one command. RTL freeze has not been declared: the top has not
-  been built to the end with the RTL of `abeed9f`. Flat timing needs the routed top. On bank
-  run 20, scan shift passed through its 4 chains and the physical checks passed (53.4%
-  utilization placed, 22.5% SLVT).
+  been built to the end with the current RTL. Flat timing needs the routed top. On bank run 22,
+  scan shift passed through its 4 chains and the bank's physical checks passed (53.5%
+  utilization placed, 22.8% SLVT).
 
 ## Using the repository
 
@@ -343,7 +339,7 @@ Open:
 | `make ci` | What CI runs (`.ci/run`): `make test`, the reference model's tests, the reset check, the bank through placement, the floorplan and scan check, `signoff run --early` on both levels, and scan shift through the placed bank's chains |
 | `make model` | Both Murphi models with rumur (outside CI, about seven minutes) |
 | `make bank-place`, `make top-place` | Each level through placement; a stage reruns only when the content of its inputs changed |
-| `make bank-route`, `make bank-eco`, `make bank-fix`, `make bank-final`, `make bank-views` | The bank through routing and the two rounds of its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
+| `make bank-route`, `make bank-eco`, `make bank-fix`, `make bank-vt`, `make bank-final`, `make bank-views` | The bank through routing and the three rounds of its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
 | `make top-cts`, `make top-grt`, `make top-route-passes`, `make top-route`, `make top-eco`, `make top-final` | The top's later stages, which read the routed bank's views: the tree, global routing, the detailed route in passes that each write their database, fill, the post-route ECO, and the final database and GDS |
 | `make signoff` | `signoff run` on the bank and then on the top, flat timing, the physical checks, the reset check and scan shift through every chain |
 | `make reset-check`, `make scan-bank`, `make latency-case`, `make check-cases` | The project's own checks, each also run against its bad input |
