@@ -96,6 +96,7 @@ module rcc_tb_home (
   longint    last_drain = 0;
   bit        last_done_poison;
   bit        done_poison [bit [22:0]];  // poison of the latest RECALL_DONE of each region
+  longint    returned_edge [bit [22:0]];  // edge that ended the latest grant of each region
 
   // LINK STATE
   int        out_credits = 0;         // egress credits the cache holds
@@ -122,6 +123,7 @@ module rcc_tb_home (
     owned_list.delete();
     line_epoch.delete();
     done_poison.delete();
+    returned_edge.delete();
     scheduled.delete();
     outbox.delete();
     out_credits = 0;
@@ -211,6 +213,14 @@ module rcc_tb_home (
 
   function automatic longint grant_edge_of(bit [22:0] region);
     return regions.exists(region) ? regions[region].grant_edge : 0;
+  endfunction
+
+  function automatic int grants_of(bit [22:0] region);
+    return regions.exists(region) ? regions[region].epoch : 0;
+  endfunction
+
+  function automatic longint returned_edge_of(bit [22:0] region);
+    return returned_edge.exists(region) ? returned_edge[region] : 0;
   endfunction
 
   function automatic int writebacks_of(bit [22:0] region);
@@ -505,6 +515,7 @@ module rcc_tb_home (
                            regions[region].unanswered));
           regions[region].owned = 1'b0;
           drop_owned(region);
+          returned_edge[region] = edge_number;
         end
       end
 
@@ -530,6 +541,7 @@ module rcc_tb_home (
           if (regions[region].owned) begin
             regions[region].owned = 1'b0;
             drop_owned(region);
+            returned_edge[region] = edge_number;
           end
           if (regions[region].acquire_held) begin
             regions[region].acquire_held = 1'b0;

@@ -315,7 +315,7 @@ module rcc_top_tb;
   // RUN STATE
   string  test_name = "workload";
   int     seed = 1;
-  longint run_limit = 100000;       // watchdog on the whole run, in clk cycles; about twice the longest run
+  longint run_limit = 180000;       // watchdog on the whole run, in clk cycles; about twice the longest run
   longint release_edge = 0;         // last edge before rst_n rose
   longint ready_edge = 0;           // first edge with ready after the last core reset
   longint ready_delay = 0;          // cycles from rst_n rising to ready, last core reset
@@ -1899,22 +1899,33 @@ module rcc_top_tb;
 
   // The allocator command port takes a command every cycle (Interface, Bank partition), so every
   // INSTALL must take effect however closely another follows it. Pairs of INSTALLs one to three
-  // cycles apart and runs of eight in consecutive cycles, alone and at offsets every four cycles
-  // into busy traffic: four cycles after the last INSTALL, reads of each region installed must be
-  // served as line misses and never reach the allocator as region misses. The traffic is reads
-  // and writes of a busy region, alone or beside a recall walking another region, whose steps
-  // keep lookup busy for cycles in a row. The copy is reset before each case.
+  // cycles apart and runs of eight in consecutive cycles, alone and at offsets into busy traffic:
+  // four cycles after the last INSTALL, reads of each region installed must be served as line
+  // misses and never reach the allocator as region misses. The traffic is reads and writes of a
+  // busy region, alone or beside a recall walking another region, whose steps keep lookup busy
+  // for cycles in a row. The copy is reset before each case.
+  // Lookup stays busy on both cycles after an INSTALL, the longest an INSTALL can wait, only when
+  // a walk step and a request issue in consecutive cycles just before it, which happens at a few
+  // cycles of the walk alone. The pair three cycles apart and the run of eight therefore start at
+  // every cycle of the walk rather than every fourth.
   task automatic partition_installs();
     int cases = 0;
     for (int gap = 1; gap <= 3; gap++)
       solo_case(0, gap, 0, cases++);
-    for (int traffic = 1; traffic <= 2; traffic++) begin
-      for (int gap = 1; gap <= 3; gap++)
-        for (int offset = 0; offset <= 12; offset += 4)
-          solo_case(traffic, gap, offset, cases++);
-      for (int offset = 0; offset <= 8; offset += 8)
-        solo_case(traffic, 8, offset, cases++);
-    end
+    for (int gap = 1; gap <= 3; gap++)
+      for (int offset = 0; offset <= 12; offset += 4)
+        solo_case(1, gap, offset, cases++);
+    for (int offset = 0; offset <= 8; offset += 8)
+      solo_case(1, 8, offset, cases++);
+
+    // beside a recall walk
+    for (int gap = 1; gap <= 2; gap++)
+      for (int offset = 0; offset <= 12; offset += 4)
+        solo_case(2, gap, offset, cases++);
+    for (int offset = 0; offset <= 15; offset++)
+      solo_case(2, 3, offset, cases++);
+    for (int offset = 0; offset <= 15; offset++)
+      solo_case(2, 8, offset, cases++);
     $display("[%0d] partition copy: %0d cases, %0d requests served", cycle, cases, solo_served);
     @(negedge clk);
     solo_clock_on = 1'b0;
@@ -2566,7 +2577,6 @@ module rcc_top_tb;
     wait_done(seq);
     wait_idle();
 
-    phase("a RECALL 1 to 8 cycles after a GRANT that arrives as a local eviction ends");
     late_grant_recalls();
 
     // The grant answers after a fixed delay, so the sweep moves the read across the REPLY that
@@ -2607,89 +2617,157 @@ module rcc_top_tb;
     flush_and_compare();
   endtask
 
-  // Two dirty regions of one set are held, and the home recalls both while a miss of a third
-  // evicts one of them. The GRANT of a region of another set reaches the allocator as that
-  // eviction ends, so the allocator has the eviction's end to handle between the GRANT and the
-  // banks' INSTALL, and the home recalls the region 1 to 8 cycles after its GRANT. A GRANT makes
-  // the region held (Specification, Region allocator), so the RECALL must recall the installed
-  // region and not be answered at once. The home model fails any READ or WRITEBACK of a region
-  // it has taken back, and a read afterwards must acquire the region again.
-  // The GRANT leaves 0 to 9 cycles after the eviction's first WRITEBACK, and the RECALL takes the
-  // odd delays at even offsets and the even ones at odd offsets. With two dirty lines in one bank
-  // the eviction ends about five cycles after that WRITEBACK, so a change of its timing calls for
-  // the sweep to be moved.
+  // A GRANT makes its region held (Specification, Region allocator), so a home RECALL that comes
+  // at any time after the GRANT must set the region's recall pending: the region is installed,
+  // then recalled, and its RECALL_DONE comes after the recall. A write parked on the region's
+  // miss tells the two apart. Served before the RECALL_DONE, its line must be written back ahead
+  // of it; still waiting at the RECALL_DONE, it must be served in a new grant. The home model
+  // fails any READ or WRITEBACK of a region it has taken back, and once the home has every
+  // region back a read of the line must acquire it anew.
+  // The allocator takes the end of a recall ahead of the INSTALL that follows a GRANT, so a
+  // RECALL right behind the GRANT can overtake the INSTALL only when a recall ends at that
+  // moment, a window of a few cycles. Each background therefore releases the GRANT at every
+  // cycle from the first WRITEBACK of the recall that it runs until three cycles after that
+  // recall's RELEASE or RECALL_DONE, with one RECALL 0 to 5 cycles after the GRANT and one 6 to
+  // 21 cycles after it. The sweep follows the recall's end wherever it falls.
   task automatic late_grant_recalls();
+    int number = 0;
     home.grant_delay_min = 4;
     home.grant_delay_max = 4;
     void'(home.recall_all());
     wait_idle();
-    for (int k = 0; k < 40; k++) begin
-      bit [22:0] first = region_at(16'h660 + 4 * k, 18);
-      bit [22:0] second = region_at(16'h661 + 4 * k, 18);
-      bit [22:0] third = region_at(16'h662 + 4 * k, 18);
-      bit [22:0] late = region_at(16'h663 + 4 * k, 19);
-      bit [28:0] line = bank_line(late, 2, 1);
-      int offset = k / 4;
-      int delay = 1 + 2 * (k % 4) + offset % 2;
-      int acquires, writebacks;
-      longint start, seq;
-      if (k % 4 == 0)
-        phase($sformatf("GRANT %0d cycles after the eviction's first WRITEBACK, RECALL %0d, %0d, %0d and %0d cycles after the GRANT",
-                        offset, delay, delay + 2, delay + 4, delay + 6));
-      for (int i = 0; i < 2; i++) begin
-        void'(queue_write(i, bank_line(first, 1, i), 1'b0, rand256(), 32'hFFFF_FFFF));
-        void'(queue_write(1 - i, bank_line(second, 1, 2 + i), 1'b1, rand256(), 32'hFFFF_FFFF));
-      end
-      wait_idle();
+    for (int background = 0; background < 3; background++) begin
+      longint lead = 0;             // GRANT edge less the edge that ended the recall
+      longint first_lead = 0;
+      int offset = 0;
+      phase(background == 0 ? "GRANT as a local eviction of two dirty lines in one bank ends, the home recalling the region during the walk"
+            : background == 1 ? "GRANT as a local eviction of dirty lines in four banks ends, the home recalling the region during the walk"
+            : "GRANT as a home recall ends, among FILLs and the RECALL of another region");
+      for (offset = 0; offset < 32 && lead < 3; offset++)
+        for (int i = 0; i < 2; i++) begin
+          int delay = i == 0 ? (offset + background) % 6 : 6 + (3 * offset + 5 * background) % 16;
+          grant_recall_case(background, offset, delay, number++, lead);
+          if (offset == 0 && i == 0)
+            first_lead = lead;
+        end
+      if (first_lead > -5)
+        fail($sformatf("background %0d: the first GRANT came only %0d cycles before the end of the recall, too late to cover the cycles just before it",
+                       background, -first_lead));
+      if (lead < 3)
+        fail($sformatf("background %0d: the GRANT still came before the end of the recall after %0d offsets", background,
+                       offset));
+      $display("[%0d] %0d offsets, GRANT from %0d cycles before to %0d after the end of the recall", cycle, offset,
+               -first_lead, lead);
+    end
+    home.grant_delay_min = 4;
+    home.grant_delay_max = 30;
+  endtask
 
-      // ACQUIRE waiting at the home
-      acquires = home.count_acquire;
-      home.grant_hold = 1'b1;
-      void'(queue_write(0, line, 1'(k), rand256(), 32'hFFFF_FFFF));
-      start = cycle;
-      while (home.count_acquire == acquires && cycle < start + 500)
-        @(posedge clk);
-      if (home.count_acquire == acquires)
-        fail($sformatf("a write to region %h sent no ACQUIRE in 500 cycles", late));
+  // One case. Two regions of set 18 hold two dirty lines each in bank 1, or in background 1 one
+  // in each of banks 0, 2, 4 and 6, and the region of the case waits in set 19 for its GRANT.
+  // Backgrounds 0 and 1 evict one of the two by a miss of a third region, and the home recalls
+  // both while the eviction walks, so the allocator answers the evicted region's RECALL and
+  // sends the third region's ACQUIRE as the eviction ends. In background 2 the home recalls the
+  // first, reads of six absent lines of the second bring their FILLs onto the link around the
+  // GRANT, and the second's RECALL goes just ahead of the GRANT.
+  task automatic grant_recall_case(int background, int offset, int delay, int number, output longint lead);
+    bit [22:0] first = region_at(16'h660 + 4 * number, 18);
+    bit [22:0] second = region_at(16'h661 + 4 * number, 18);
+    bit [22:0] third = region_at(16'h662 + 4 * number, 18);
+    bit [22:0] late = region_at(16'h663 + 4 * number, 19);
+    bit [28:0] line = bank_line(late, 2, 1);
+    int acquires, writebacks, written;
+    int fill_delay_min = home.fill_delay_min;
+    int fill_delay_max = home.fill_delay_max;
+    longint start, parked, seq, granted, ended;
+    bit returned;
 
-      // eviction, with both regions recalled by the home while it walks
-      writebacks = home.count_writeback;
+    for (int i = 0; i < (background == 1 ? 4 : 2); i++) begin
+      int bank = background == 1 ? 2 * i : 1;
+      int set_low = background == 1 ? 0 : i;
+      void'(queue_write(i % 2, bank_line(first, bank, set_low), 1'b0, rand256(), 32'hFFFF_FFFF));
+      void'(queue_write(1 - i % 2, bank_line(second, bank, 2 + set_low), 1'b1, rand256(), 32'hFFFF_FFFF));
+    end
+    wait_idle();
+
+    // ACQUIRE waiting at the home
+    acquires = home.count_acquire;
+    home.grant_hold = 1'b1;
+    parked = queue_write(0, line, 1'(number), rand256(), 32'hFFFF_FFFF, 0, 1'b1);
+    start = cycle;
+    while (home.count_acquire == acquires && cycle < start + 500)
+      @(posedge clk);
+    if (home.count_acquire == acquires)
+      fail($sformatf("a write to region %h sent no ACQUIRE in 500 cycles", late));
+
+    // recall of the background
+    writebacks = home.count_writeback;
+    if (background < 2) begin
       seq = queue_read(1, bank_line(third, 3, 0), 0, 1'b1);
       while (results[seq].accept == 0 && cycle < start + 1000)
         @(posedge clk);
       cycles(10);
       void'(home.recall(first));
       void'(home.recall(second));
-      while (home.count_writeback == writebacks && cycle < start + 1500)
-        @(posedge clk);
-      if (home.count_writeback == writebacks)
-        fail($sformatf("region set of %h and %h: no writeback 500 cycles into the eviction by the miss of %h", first,
-                       second, third));
-
-      // GRANT at the end of the eviction, RECALL right behind it
-      cycles(offset);
-      home.grant_hold = 1'b0;
-      while (home.grant_edge_of(late) == 0 && cycle < start + 2000)
-        @(posedge clk);
-      cycles(delay);
-      if (!home.recall(late))
-        fail($sformatf("the home could not recall region %h after its GRANT", late));
-      wait_idle();
-
-      // everything back at the home, then the region must be acquired anew
-      void'(home.recall_all());
-      wait_idle();
-      acquires = home.count_acquire;
-      void'(queue_read(1, line));
-      wait_idle();
-      if (home.count_acquire - acquires != 1)
-        fail($sformatf("region %h, recalled %0d cycles after its GRANT: %0d ACQUIREs for a read after its RECALL_DONE, expected 1",
-                       late, delay, home.count_acquire - acquires));
-      void'(home.recall(late));
-      wait_idle();
     end
-    home.grant_delay_min = 4;
-    home.grant_delay_max = 30;
+    else
+      void'(home.recall(first));
+    while (home.count_writeback == writebacks && cycle < start + 1500)
+      @(posedge clk);
+    if (home.count_writeback == writebacks)
+      fail($sformatf("case %0d: no WRITEBACK of region %h or %h 1500 cycles after the start", number, first, second));
+    if (background == 2) begin
+      home.fill_delay_min = 2;
+      home.fill_delay_max = 14;
+      for (int bank = 2; bank < 8; bank++)
+        void'(queue_read(bank % 2, bank_line(second, bank, 5)));
+    end
+
+    // GRANT at the offset, RECALL after it
+    cycles(offset);
+    if (background == 2)
+      void'(home.recall(second));
+    home.grant_hold = 1'b0;
+    while (home.grant_edge_of(late) == 0 && cycle < start + 2000)
+      @(posedge clk);
+    granted = home.grant_edge_of(late);
+    cycles(delay);
+    if (!home.recall(late))
+      fail($sformatf("the home could not recall region %h after its GRANT", late));
+
+    // the parked write is served in this grant and written back, or served in a new one
+    wait_returned(late, 2000, returned);
+    written = home.writebacks_of(late);
+    if (!returned)
+      fail($sformatf("region %h, recalled %0d cycles after its GRANT: no RECALL_DONE in 2000 cycles", late, delay));
+    else if (results[parked].last != 0 && written != 1)
+      fail($sformatf("region %h, recalled %0d cycles after its GRANT: RECALL_DONE after the write to line %h was served, with %0d WRITEBACKs of the region before it, expected 1",
+                     late, delay, line, written));
+    wait_idle();
+    home.fill_delay_min = fill_delay_min;
+    home.fill_delay_max = fill_delay_max;
+    if (returned && home.grants_of(late) != (written == 1 ? 1 : 2))
+      fail($sformatf("region %h, recalled %0d cycles after its GRANT: %0d GRANTs once the write to line %h was served, expected %0d (%0s before the RECALL_DONE)",
+                     late, delay, home.grants_of(late), line, written == 1 ? 1 : 2,
+                     written == 1 ? "written back" : "not written back"));
+
+    // GRANT edge against the end of the recall
+    ended = home.returned_edge_of(first);
+    if (home.returned_edge_of(second) != 0 && (ended == 0 || home.returned_edge_of(second) < ended))
+      ended = home.returned_edge_of(second);
+    lead = granted - ended;
+
+    // everything back at the home, then the region must be acquired anew
+    void'(home.recall_all());
+    wait_idle();
+    acquires = home.count_acquire;
+    void'(queue_read(1, line));
+    wait_idle();
+    if (home.count_acquire - acquires != 1)
+      fail($sformatf("region %h, recalled %0d cycles after its GRANT: %0d ACQUIREs for a read after its RECALL_DONE, expected 1",
+                     late, delay, home.count_acquire - acquires));
+    void'(home.recall(late));
+    wait_idle();
   endtask
 
   // Recall: a fully dirty region drains while fills to other regions go on; recalls between a
