@@ -38,7 +38,7 @@ mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router
 (`653c59a`), and now break only before iterations that rip up every net (`5d971b8`): pass 2
 runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
 (`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
-from commits `b7d3e6e` (bench, coverage and mutant draws), `c2b2907` (bank run 22), `a622b71`
+from commits `40d5703` (bench, coverage and mutant draws, and bank run 22's sign-off run), `c2b2907` (bank run 22's layout), `a622b71`
 (top run 23), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
 tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
 ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
@@ -50,7 +50,7 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 |---|---|---|---|
 | Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles; every bank at its stated figure (10 to 12) | bench run `test=latency` at `ca4ac24`, `make latency-case` |
 | Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
-| Recall drain of a fully dirty region | about 128 egress beats | 128 beats: the run checks that the region's 64 lines are written back, two beats each. From the RECALL taken at `lnk_in` to the RECALL_DONE at `lnk_out`, 210 cycles at seed 1 with random requests to four other regions running | bench run `test=recall` at `b7d3e6e` |
+| Recall drain of a fully dirty region | about 128 egress beats | 128 beats: the run checks that the region's 64 lines are written back, two beats each. From the RECALL taken at `lnk_in` to the RECALL_DONE at `lnk_out`, 210 cycles at seed 1 with random requests to four other regions running | bench run `test=recall` at `40d5703` |
 | Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +13.0 ps (sign-off, extracted; +16.2 ps in run 20 before the RTL mend) | bank run 22, `runs/rcc_bank_22.rst` |
 | Bank hold at FF | slack at least 0 | +0.5 ps (sign-off, extracted, a scan path; +3.9 ps in run 20) | bank run 22 |
 | Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over; clock slew 40.8 ps | bank run 22 |
@@ -66,8 +66,8 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.4% at `b7d3e6e` (99.2% of branches at `f0a017a`, 98.98% in bank runs 13 and 14); whole RTL over the sixteen bench runs 99.9% and 99.5% at `b7d3e6e` | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `b7d3e6e` (also at `f0a017a`; 16 of 20 in bank run 14); top 29 of 30 and 19 of 20 at `b7d3e6e` | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.4% at `40d5703` (bank run 22's sign-off; 99.2% of branches at `f0a017a`); whole RTL over the sixteen bench runs 99.9% and 99.5% at `40d5703` (`make test`) | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `40d5703` (bank run 22's sign-off; also at `b7d3e6e`); top 29 of 30 and 19 of 20 at `40d5703` (`make test`) | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
 | Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
@@ -84,19 +84,23 @@ Closed:
 - Full-size RTL of both levels. All sixteen bench runs pass, and the bench builds in about three
   minutes.
 - Five RTL faults mended, each with a bench case that fails on `8965cea` and passes at
-  `b7d3e6e` (`make test`'s bench, coverage and mutant items run at `b7d3e6e` in a second checkout,
-  and its lock item on its own):
+  `b7d3e6e` and at `40d5703` (`make test` passes at `40d5703`: 16 of 16 bench runs, 20.6 s of
+  simulation against the 40 s limit):
   - A recall whose bank had one or two dirty lines, one descriptor dropped for a double error,
     never completed. The drain now also waits for the descriptors that the tag sweep queues
     (`rcc_bank_walker`). Case: `test=workload`, bank 3.
   - A second INSTALL within three cycles overwrote the first at the partition's ports. Installs
     now wait in a four-entry queue (`rcc_bank_lookup`). Case: `test=workload`, a stand-alone
-    copy of `rcc_bank` driven at its ports, 31 cases.
+    copy of `rcc_bank` driven at its ports, 57 cases (`40d5703`).
   - A request that waited behind an older entry of its line was counted as a hit. It now counts
     what its lookup found. Case: `test=registers` and `test=workload`.
   - A home RECALL between a GRANT and the banks' INSTALL got RECALL_DONE at once while the cache
     went on to use the region. A GRANT now makes the entry held (`rcc_top_allocator`). Case:
-    `test=regions`, 40 rounds.
+    `test=regions`, 76 cases (`40d5703`). Under three background recalls the GRANT leaves at
+    every cycle from the recall's first WRITEBACK to three cycles past its end, with a RECALL 0
+    to 5 and another 6 to 21 cycles after it, and the run fails if the sweep no longer spans the
+    recall's end. With the old allocator 6 of 76 cases fail, at GRANTs 2 to 4 cycles before the
+    end of either eviction.
   - An APB read cut by a core reset could end OKAY with data 0. The bridge's result registers are
     out of the core reset and an access waits for initialization (`rcc_top_apb_bridge`). Case:
     `test=core_reset`, the reset swept over the access in 1 ns steps.
@@ -211,11 +215,13 @@ Open:
   `u_ingress/input_data[124]`. Flat timing across levels can read hold inside a block a few
   picoseconds worse than the block alone does, so it may find this path short; it has not run.
 - The top's route, ECO, GDS, sign-off, flat timing and routed scan run are still to come.
-- The install cases at the partition's ports do not fail on the old RTL for two INSTALLs three
-  cycles apart, which the old RTL loses only when lookup stays busy three cycles in a row; the
-  bench's traffic did not make that happen. The GRANT-then-RECALL case hit the old fault only in
-  a narrow window of GRANT offsets and RECALL delays, and its sweep must move if the eviction's
-  timing changes.
+- No install case at the partition's ports fails on the old RTL for two INSTALLs three cycles
+  apart. In the lookup of `8965cea` issue stops in the cycle after an INSTALL arrives, so the
+  waiting INSTALL is written by its third cycle at the latest, the cycle in which a second one
+  three cycles later arrives and is kept. A cycle trace of that lookup with a recall walk at
+  every offset showed both regions installed each time. The cases run at every offset anyway
+  (`40d5703`), and with that lookup and its assertion off 20 of 57 fail, at gaps of one and two
+  cycles and in runs of eight.
 - The bank's scan stitching still leaves a `scan_in` port with no buffer when the flow gave it
   none (chain 1 since placement). The ECO's fix round buffers it after routing, and the top's
   placement buffers its own inputs after stitching. Fixing the stitching itself would rebuild the
@@ -307,7 +313,7 @@ Open:
   stuck at 0 (a FILL that no tracker entry waits for), the queue RAM's write enable stuck at 1,
   the bank's repeated region miss while parked, one install a cycle late, and the replacement
   counter moving on hits (victim choice is free).
-- The bank's draw at `b7d3e6e` (29 of 30, 17 of 20) also leaves `chosen_landed` in
+- The bank's draw at `b7d3e6e` and `40d5703` (29 of 30, 17 of 20) also leaves `chosen_landed` in
   `rcc_bank_tracker` stuck at 1. The mutant lets an entry whose fill landed in that very cycle
   issue one cycle early, which is still correct; only a cycle-exact check of the miss latency
   would see it, and the specification gives no miss latency. No better test has been written.
