@@ -131,7 +131,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_STAMPS)/place.key: FORCE_TOP $(TOP_RESULTS)/2_floorplan.odb
 	$(call top_key,$(TOP_STAMPS)/floorplan.key $(TOP_FLOW_DIR)/place.mk $(TOP_FLOW_DIR)/pre_global_place.tcl \
 	  $(TOP_FLOW_DIR)/post_global_place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_FLOW_DIR)/scan_enable.tcl \
-	  $(TOP_FLOW_DIR)/post_detail_place.tcl $(TOP_FLOW_DIR)/off_banks.tcl $(TOP_SOURCES_DIR)/flow/common/scan.tcl \
+	  $(TOP_FLOW_DIR)/post_detail_place.tcl $(TOP_FLOW_DIR)/channel_sides.tcl $(TOP_FLOW_DIR)/off_banks.tcl \
+	  $(TOP_SOURCES_DIR)/flow/common/scan.tcl \
 	  $(TOP_SOURCES_DIR)/flow/common/port_buffers.tcl $(TOP_SOURCES_DIR)/flow/common/report.tcl \
 	  $(TOP_FLOW_DIR)/partition_buffers.tcl $(TOP_FLOW_DIR)/partition_clocks.tcl,$(TOP_DONT_USE))
 

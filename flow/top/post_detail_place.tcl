@@ -1,4 +1,10 @@
 source [file join [file dirname [info script]] ../common/report.tcl]
+source [file join [file dirname [info script]] channel_sides.tcl]
+
+# JUNCTION CROSSINGS
+if { [channel_sides [ord::get_db_block]] } {
+  detailed_placement
+}
 
 # SETUP REPAIR
 # The stock flow first repairs setup after the clock tree. Repairing the worst paths here shows
