@@ -27,7 +27,12 @@ its incremental route had kept three M3 spacing faults against the rails. A new 
 gives cells on the paths still under 10 ps their faster-Vt twins, which keep every wire
 (`c2b2907`, `flow/bank/eco_vt.tcl`): 5 swaps took setup from -1.9 to +10.4 ps on the round's own
 extraction. Top run 23 placed the mended RTL at -0.2 ps on one endpoint with 153,475 cells
-(`runs/rcc_top_place_23.rst`), and its tree stage runs on bank run 22's views.
+(`runs/rcc_top_place_23.rst`). On bank run 22's views its tree (top run 24) brought every bank
+within 23.5 ps of the top's mean, but its global route left 14,478 gcells of overflow, most of it
+where the west arm's channels meet: placement's repair had split the fill nets of banks 6 and 7
+along the channel, so 461 nets crossed the junction. Placement now moves such buffers to their
+loads' side (`2f82982`), and the same global route of the placed database fell from 14,672 to
+2,653 (`runs/rcc_top_24.rst`). Top run 25 is that placement in the main build folder.
 
 From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
 ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
@@ -39,7 +44,7 @@ mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router
 runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
 (`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
 from commits `40d5703` (bench, coverage and mutant draws, and bank run 22's sign-off run), `c2b2907` (bank run 22's layout), `a622b71`
-(top run 23), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
+(top run 23, and top run 24's tree and global route), `2f82982` (top run 25), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
 tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
 ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
 (bank run 20), and the runs named beside them.
@@ -61,8 +66,8 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Partition utilization | 54% | 53.5% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 22 |
 | SLVT share | at most 25% | bank 22.8% in the final database (`make check-physical-bank`); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 22, top runs 20 and 23 |
 | Top placed at SS | slack at least 0 | -0.2 ps, 1 endpoint, `init_done` into an error counter, with the mended RTL (estimated wires; run 22 before the mend: -0.0 ps, 1; runs 20 and 21 without the 320 ps data limit: -3.2 ps, 2) | top run 23, `runs/rcc_top_place_23.rst`; run 22, `runs/rcc_top_place_22.rst` |
-| Top after the clock tree, before repair | slack at least 0 | -141.5 ps, 1,787 endpoints, a clock gate's enable in the ingress at worst (run 19: -142.4 ps, 1,873) | top run 20, `runs/rcc_top_cts_20.rst` |
-| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -33.4 ps on 31 endpoints (bank 6's region miss into the allocator), hold at FF -39.7 ps on 144 (placement parasitics; run 19: -43.3 ps and -44.9 ps) | top runs 20 and 21 (same database), `runs/rcc_top_cts_20.rst` |
+| Top after the clock tree, before repair | slack at least 0 | -190.6 ps, 1,164 endpoints, bank 6's fill inputs at worst (run 20: -141.5 ps, 1,787) | top run 24, `runs/rcc_top_24.rst`; run 20, `runs/rcc_top_cts_20.rst` |
+| Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -160.9 ps on 59 endpoints, made by hold buffers (an HB4xp67 driving 29.6 fF into bank 4's egress queue), hold at FF -38.6 ps on 317 (placement parasitics; run 20: -33.4 ps and -39.7 ps) | top run 24, `runs/rcc_top_24.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
@@ -70,7 +75,7 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `40d5703` (bank run 22's sign-off; also at `b7d3e6e`); top 29 of 30 and 19 of 20 at `40d5703` (`make test`) | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
-| Top global routing | no overflow | 1,326 of overflow after ten iterations in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst` |
+| Top global routing | no overflow | 14,478 after ten iterations in run 24 (M6 10,449), at the west arm's junction; 2,653 in a global route of the placement with `2f82982` (without pin access; 14,672 before it); 1,326 in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21 and 24, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst`, `runs/rcc_top_24.rst` |
 | Top on global-route parasitics | slack at least 0, setup and hold | after the stage's setup repair of the worst tenth, setup -378.7 ps on 97 endpoints (bank 6's and 7's fill inputs; 2,017 before the repair); hold at FF -84.5 ps on 3,912, left for the repair after routing | top run 21, `runs/rcc_top_grt_21.rst` |
 | Top detailed routing | no violation | not routed: route pass 1 (the first iteration) left 95,933 violations (1 h 52 min on eight threads; run 20's trial: 95,449) | top run 21, `runs/rcc_top_route_21.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
@@ -215,6 +220,19 @@ Open:
   `u_ingress/input_data[124]`. Flat timing across levels can read hold inside a block a few
   picoseconds worse than the block alone does, so it may find this path short; it has not run.
 - The top's route, ECO, GDS, sign-off, flat timing and routed scan run are still to come.
+- Overflow left after `2f82982` on the placed database (2,653 gcells): about 2,300 at the west
+  arm's junction, mostly bank 6's outputs towards the spine and the nets of bank 7's tap, and
+  about 550 in the south arm, where the APB bridge's registers sit in the channels on both sides
+  of bank 2 and nets join them across it (one scan link, `u_apb_bridge/_013_`, 267 gcells).
+  Neither has a fix yet. The tree's hold buffers and the global route stage's repair add cells
+  to the channel after `channel_sides.tcl` has run.
+- The tree stage's hold repair puts small hold buffers at the start of long wires: in top run 24
+  an HB4xp67 at a landing register drove 29.6 fF to bank 4's egress queue, 696.5 ps of slew,
+  and made the worst setup path (-160.9 ps). The global route stage's `repair_design` is the
+  first step that can size or buffer it.
+- The port registers' clock groups stood within -22.2 to +55.3 ps of their mean at SS after
+  top run 24's tree; the ingress entries' gates (up to +55.3 ps) are late, which the delay round
+  cannot correct (run 14: -17.3 to +27.0 ps).
 - No install case at the partition's ports fails on the old RTL for two INSTALLs three cycles
   apart. In the lookup of `8965cea` issue stops in the cycle after an INSTALL arrives, so the
   waiting INSTALL is written by its third cycle at the latest, the cycle in which a second one
