@@ -131,3 +131,9 @@ the channels either side of bank 2 joined across it, ``u_apb_bridge/_013_`` alon
 a scan link at y 75 um). The setup repair that follows in the placement step found no setup
 violation. Top run 25 is the main build folder's placement with ``2f82982``; its
 ``3_5_place_dp.odb`` is byte for byte the trial's.
+
+The stage's ``repair_design`` then took 1 h 48 min on the overflowed grid (1,267 slew and 1
+capacitance violations, 1,936 buffers in 1,266 nets, 69 cells resized), and its incremental
+route 9 minutes. Its setup repair found 2,649 endpoints failing, worst -539.8 ps at bank 6's
+fill inputs, and was stopped at -478.8 ps after 300 iterations, since run 25 supersedes the
+database; no ``5_1_grt.odb`` was written.

@@ -36,7 +36,9 @@ tree databases, and the global route stage's setup repair of ``971a0bc``; its gl
 is read by a probe from the stage's database, and its route pass row counts the router's
 violations after the first pass. Run 22, from an empty build folder, adds the 320 ps data
 transition limit to the SDCs. Run 23, again from an empty build folder, is the mended RTL of
-``a622b71``. ``rcc_top_placed.png`` is run 23's (written by ``flow/top/picture.py``).
+``a622b71``. Run 24 carries run 23 through the tree and global route on bank run 22's views;
+run 25 adds the junction fix of ``2f82982`` to the placement. ``rcc_top_placed.png`` is run
+25's (written by ``flow/top/picture.py``).
 
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 Run         Stage              WNS (ps)  TNS    Hold   Overflow  Cells    DRC    Area (um2) Record
@@ -192,5 +194,21 @@ rcc_top 22  placed, data       -0.0      -0.0   +5.3   0.133     154,877  n/a   
             limit in the SDCs            ps
 rcc_top 23  placed, mended     -0.2      -0.2   +3.9   0.198     153,475  n/a    295,897    rcc_top_place_23.rst
             RTL                          ps
+rcc_top 24  tree stage on      -160.9    -1.22  -38.6            171,609                    rcc_top_24.rst
+            bank run 22's                ns
+            views
+            global route, no                           14,478
+            repair                                     (M6
+                                                       10,449)
+            global route of    n/a       n/a    n/a    14,672                                 rcc_top_24.rst
+            placement, no                              (M6
+            pin access                                 10,679)
+rcc_top 25  placed with        n/a       n/a    n/a    2,653     153,475                    rcc_top_25.rst
+            the junction                               (M6
+            fix (global                                1,729)
+            route, no pin
+            access)
+            tree stage         -160.9    -0.94  -38.6            171,646
+                                         ns
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 
