@@ -22,5 +22,14 @@ SLVT share                          16.1%                      16.2%
 =================================== ========================== ==========================
 
 The worst path is run 24's: a hold buffer at the landing register ``egr_in_message[1833]``
-driving the wire to bank 4's egress queue. The global route stage started at the end of the
-session; see below for what it reached.
+driving the wire to bank 4's egress queue.
+
+Global route
+------------
+
+``make top-grt`` on four threads: pin access 22 minutes, the route 25 minutes. After ten extra
+iterations the overflow is 2,627 gcells (M2 641, M3 7, M4 362, M5 19, M6 1,539, M7 59), against
+14,478 in run 24 and 1,326 in run 21. Binned from the stage's congestion report, 2,281 of it lies
+at the west arm's junction (x 100 to 250 um, y 350 to 550 um) and 267 in the south arm; 1,679
+lies on gcells with no capacity. The stage's ``repair_design`` was still running when the session
+ended, so it wrote no database, and no timing on global-route parasitics was read.

@@ -210,5 +210,9 @@ rcc_top 25  placed with        n/a       n/a    n/a    2,653     153,475        
             access)
             tree stage         -160.9    -0.94  -38.6            171,646
                                          ns
+            global route, no                           2,627
+            repair (stage                              (M6
+            stopped in its                             1,539)
+            repair)
 =========== ================== ========= ====== ====== ========= ======== ====== ========== ======================
 

@@ -14,7 +14,7 @@ The design is **not signed off** as a whole. The partition with the current RTL 
 ends `SIGNOFF PASS` (27 checks, setup +13.0 ps at SS, hold +0.5 ps at FF,
 `runs/rcc_bank_22.rst`). The top is not routed, has no GDS and has had no whole sign-off run.
 
-The latest session mended five faults in the RTL and found by the bench: a recall that hung
+Five faults that the bench found in the RTL are mended: a recall that hung
 after a dropped descriptor (`e415f41`), installs lost at the partition's ports when closer than
 four cycles (`e415f41`), waiting requests counted as hits (`e415f41`), a home RECALL between a
 GRANT and its INSTALL answered at once (`dc16a84`, `a622b71`), and an APB read cut by a core
@@ -32,7 +32,9 @@ within 23.5 ps of the top's mean, but its global route left 14,478 gcells of ove
 where the west arm's channels meet: placement's repair had split the fill nets of banks 6 and 7
 along the channel, so 461 nets crossed the junction. Placement now moves such buffers to their
 loads' side (`2f82982`), and the same global route of the placed database fell from 14,672 to
-2,653 (`runs/rcc_top_24.rst`). Top run 25 is that placement in the main build folder.
+2,653 (`runs/rcc_top_24.rst`). Top run 25 is that placement in the main build folder: after its
+tree, the global route stage left 2,627 (`runs/rcc_top_25.rst`); its repair had not ended when
+the session closed.
 
 From top run 21 (RTL and flow otherwise the same): its tree brought all eight banks within 16.4
 ps of the top's mean at both corners; on global-route parasitics setup failed on 97 endpoints
@@ -75,7 +77,7 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `40d5703` (bank run 22's sign-off; also at `b7d3e6e`); top 29 of 30 and 19 of 20 at `40d5703` (`make test`) | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
-| Top global routing | no overflow | 14,478 after ten iterations in run 24 (M6 10,449), at the west arm's junction; 2,653 in a global route of the placement with `2f82982` (without pin access; 14,672 before it); 1,326 in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21 and 24, `runs/rcc_top_grt_19.rst`, `runs/rcc_top_grt_21.rst`, `runs/rcc_top_24.rst` |
+| Top global routing | no overflow | 2,627 after ten iterations in run 25 (M6 1,539), 2,281 of it at the west arm's junction; 14,478 in run 24 (M6 10,449) before the junction fix of `2f82982`; 1,326 in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, 24 and 25, `runs/rcc_top_25.rst`, `runs/rcc_top_24.rst`, `runs/rcc_top_grt_21.rst` |
 | Top on global-route parasitics | slack at least 0, setup and hold | after the stage's setup repair of the worst tenth, setup -378.7 ps on 97 endpoints (bank 6's and 7's fill inputs; 2,017 before the repair); hold at FF -84.5 ps on 3,912, left for the repair after routing | top run 21, `runs/rcc_top_grt_21.rst` |
 | Top detailed routing | no violation | not routed: route pass 1 (the first iteration) left 95,933 violations (1 h 52 min on eight threads; run 20's trial: 95,449) | top run 21, `runs/rcc_top_route_21.rst` |
 | Top IR drop, flat timing, top DRC and LVS | as the specification states | not measured yet | needs the routed top |
@@ -220,10 +222,11 @@ Open:
   `u_ingress/input_data[124]`. Flat timing across levels can read hold inside a block a few
   picoseconds worse than the block alone does, so it may find this path short; it has not run.
 - The top's route, ECO, GDS, sign-off, flat timing and routed scan run are still to come.
-- Overflow left after `2f82982` on the placed database (2,653 gcells): about 2,300 at the west
-  arm's junction, mostly bank 6's outputs towards the spine and the nets of bank 7's tap, and
-  about 550 in the south arm, where the APB bridge's registers sit in the channels on both sides
-  of bank 2 and nets join them across it (one scan link, `u_apb_bridge/_013_`, 267 gcells).
+- Overflow left after `2f82982` (2,627 gcells in top run 25's global route stage): 2,281 at the
+  west arm's junction, mostly bank 6's outputs towards the spine and the nets of bank 7's tap, and
+  267 in the south arm, where 11 of the APB bridge's cells sit in the channel east of bank 2 and
+  211 in the one west of it, and nets join them across the bank (one scan link,
+  `u_apb_bridge/_013_`).
   Neither has a fix yet. The tree's hold buffers and the global route stage's repair add cells
   to the channel after `channel_sides.tcl` has run.
 - The tree stage's hold repair puts small hold buffers at the start of long wires: in top run 24
