@@ -12,7 +12,7 @@ include model/model.mk
 
 .PHONY: all test ci bench model-test early early-bank early-top check-floorplan signoff signoff-bank signoff-top \
         flat-timing check-physical check-physical-bank check-physical-top check-cases reset-check \
-        latency-case scan-bank scan-top
+        latency-case scan-bank scan-top clock-slew-bank
 
 all: bank-place top-place
 
@@ -130,7 +130,7 @@ signoff-top: signoff-bank top-final
 	signoff run signoff/rcc_top.toml --record -j 8 --out build/signoff/rcc_top
 
 signoff: signoff-top flat-timing check-physical reset-check
-	$(MAKE) scan-bank scan-top
+	$(MAKE) scan-bank scan-top clock-slew-bank
 
 # THE PROJECT'S OWN CHECKS
 # Flat timing across both levels from the sign-off runs' netlists and parasitics, in both modes
@@ -195,6 +195,34 @@ latency-case:
 	! $(BENCH_RUN) build/checks/latency_case/obj/bench +verilator+seed+1 +test=latency +period_ns=1 \
 	  > build/checks/latency_case/run.log
 	grep -q 'FAIL bank 3 read hit takes 13 cycles where the interface states 12' build/checks/latency_case/run.log
+
+# Every pin of the bank's clock network against the SDC's clock-path transition limit, in both
+# modes at every corner, on the netlist and extraction that signoff-bank leaves in
+# build/signoff/rcc_bank. The case run reads a copy of the SDC with a tighter limit, beside a copy of
+# the procedures it sources, and must fail.
+CLOCK_SLEW_SESSIONS = func/SS func/TT func/FF shift/SS shift/TT shift/FF
+CLOCK_SLEW_OUT      = build/checks/clock_slew
+
+clock-slew-bank:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	@status=0; for session in $(CLOCK_SLEW_SESSIONS); do \
+	  mkdir -p $(CLOCK_SLEW_OUT)/$$session; \
+	  MODE=$${session%/*} CORNER=$${session#*/} OUT=$(CLOCK_SLEW_OUT)/$$session \
+	    sta -no_splash -exit -threads 1 scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT)/$$session/session.log 2>&1 \
+	    & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(CLOCK_SLEW_SESSIONS); do \
+	  grep -E '^(PASS|FAIL|ERROR)' $(CLOCK_SLEW_OUT)/$$session/session.log || \
+	    { echo "ERROR $$session: no result, see $(CLOCK_SLEW_OUT)/$$session/session.log"; status=1; }; \
+	done; \
+	exit $$status
+	@mkdir -p $(CLOCK_SLEW_OUT)/case/sdc $(CLOCK_SLEW_OUT)/case/common
+	sed -f tests/cases/clock_slew_tight_limit.sed flow/sdc/rcc_bank_func.sdc > $(CLOCK_SLEW_OUT)/case/sdc/rcc_bank_func.sdc
+	cp flow/common/clock.tcl $(CLOCK_SLEW_OUT)/case/common/clock.tcl
+	! SDC=$(abspath $(CLOCK_SLEW_OUT))/case/sdc/rcc_bank_func.sdc OUT=$(CLOCK_SLEW_OUT)/case/func/SS \
+	  sta -no_splash -exit -threads 1 scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT)/case/session.log 2>&1
+	grep -q '^FAIL func/SS: [0-9]* of [0-9]* clock pins over 20 ps' $(CLOCK_SLEW_OUT)/case/session.log
 
 # Scan shift through every chain of a level's database. The bank's second run cuts one link of a
 # chain and must fail.

@@ -1,8 +1,5 @@
 # SETTINGS
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-    return $default
-}
+source [file join [file dirname [info script]] sta_inputs.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set mode [setting MODE func]
@@ -29,14 +26,8 @@ if {$corner ni {SS FF TT}} {
     puts "ERROR: corner $corner is none of SS, FF, TT"
     exit 2
 }
-set libs {}
-foreach vt {LVT RVT SLVT} {
-    foreach {part date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend libs $lib_dir/asap7sc7p5t_${part}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-set macro_libs [lsort [concat [glob -nocomplain $lib_dir/fakeram*.lib] [glob -nocomplain $lib_dir/fakeregfile*.lib]]]
+set libs [corner_cell_libs $lib_dir $corner]
+set macro_libs [macro_libs $lib_dir]
 
 set missing {}
 foreach file [concat $libs [list $top_netlist $bank_netlist $top_spef $bank_spef $top_facts $bank_facts $sdc $block_sdc]] {
@@ -49,24 +40,7 @@ if {[llength $missing]} {
 }
 
 # LIBRARIES
-# A clock gate held open by case analysis (scan_en in shift mode) would pass no rising edge: the
-# condition on its falling-only arc disables the default arc. The copies drop that condition, as
-# sign-off's timing views do.
-file mkdir $out/liberty
-suppress_msg 1212
-foreach lib $libs {
-    if {[string match *_SEQ_* $lib]} {
-        set stream [open $lib]
-        set text [read $stream]
-        close $stream
-        regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-        set lib $out/liberty/[file tail $lib]
-        set stream [open $lib w]
-        puts -nonewline $stream $text
-        close $stream
-    }
-    read_liberty $lib
-}
+read_cell_libs $libs $out/liberty
 foreach lib $macro_libs { read_liberty $lib }
 
 # NETLISTS
@@ -91,35 +65,9 @@ proc level_of_name {name} {
 # PARASITICS
 # A block's parasitics join the top's net at the hierarchical pin only when the top's SPEF is read
 # first. Once an arrival is asked for, the reduced nets stay as they are until the SPEF is read again.
-# Sign-off writes a flat layout's SPEF with the divider |, since its names hold slashes. The netlist
-# reader escapes those slashes, so the copy read here escapes them too and divides by / again.
-proc spef_for_netlist {file label} {
-    set copy $::out/parasitics/$label.spef
-    if {[file exists $copy]} { return $copy }
-    set stream [open $file]
-    set divider /
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
-    }
-    if {$divider ne "|"} {
-        close $stream
-        return $file
-    }
-    seek $stream 0
-    set text [read $stream]
-    close $stream
-    set text [string map [list "\\/" "\x01"] $text]
-    set text [string map [list / "\\/" "\x01" "\\/"] $text]
-    regsub -line {^\*DIVIDER\s+\|\s*$} $text {*DIVIDER /} text
-    file mkdir [file dirname $copy]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    return $copy
-}
-
+# Sign-off's SPEF with the divider | is read through a copy in the netlist's spelling (sta_inputs.tcl).
 proc read_parasitics {file label {path ""}} {
-    set file [spef_for_netlist $file $label]
+    set file [spef_for_netlist $file $::out/parasitics/$label.spef]
     if {$path eq ""} {
         read_spef $file
     } else {

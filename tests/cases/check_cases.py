@@ -8,6 +8,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 CASES = ROOT / "tests/cases"
 FLAT = CASES / "flat_timing"
+CLOCK_SLEW = CASES / "clock_slew"
 PHYSICAL = CASES / "physical"
 
 
@@ -54,6 +55,9 @@ def main():
             "TOP_FACTS": str(FLAT / "top_sta.tsv"), "BANK_FACTS": str(FLAT / "bank_sta.tsv"), "MODE": "func", "CORNER": "SS",
             "BLOCK_SDC": str(FLAT / "mini_bank_func.sdc")}
     flat_command = ["sta", "-no_splash", "-exit", "-threads", "1", "scripts/flat_timing.tcl"]
+    slew = {"DESIGN": "mini_bank", "NETLIST": str(design / "mini.v"), "SPEF": str(design / "mini_bank.spef"), "MODE": "func",
+            "CORNER": "SS"}
+    slew_command = ["sta", "-no_splash", "-exit", "-threads", "1", "scripts/clock_slew.tcl"]
     cases = [
         ("physical, good miniature", check + [str(mini / "mini_top.odb")] + top + ["--out", str(out / "good")], None, 0, "0 failed"),
         ("physical, placed partition", check + [str(args.bank_odb), "--level", "bank", "--only", "utilization"], None, 0,
@@ -86,6 +90,16 @@ def main():
          "ERROR: more than 1% of the drivers lack parasitics"),
         ("flat, missing SPEF", flat_command, {**flat, "SDC": str(FLAT / "mini_top_func.sdc"), "OUT": str(out / "flat_missing"),
                                              "BANK_SPEF": str(out / "nothing.spef")}, 2, "ERROR: missing"),
+        ("clock slew, limit met", slew_command, {**slew, "SDC": str(CLOCK_SLEW / "mini_bank_clock.sdc"),
+                                                 "OUT": str(out / "slew_met")}, 0, "PASS func/SS: 0 of"),
+        ("clock slew, 2 ps limit", slew_command, {**slew, "SDC": str(CLOCK_SLEW / "mini_bank_tight.sdc"),
+                                                  "OUT": str(out / "slew_tight")}, 1, "clock pins over 2 ps"),
+        ("clock slew, no limit in the SDC", slew_command, {**slew, "SDC": str(CLOCK_SLEW / "mini_bank_no_limit.sdc"),
+                                                           "OUT": str(out / "slew_no_limit")}, 2,
+         "holds 0 clock-path transition limits"),
+        ("clock slew, missing SPEF", slew_command, {**slew, "SDC": str(CLOCK_SLEW / "mini_bank_clock.sdc"),
+                                                    "OUT": str(out / "slew_missing"), "SPEF": str(out / "nothing.spef")}, 2,
+         "ERROR: missing"),
     ]
 
     failed = 0
