@@ -87,6 +87,19 @@ proc annotate { spef { merged {} } } {
     [llength $partial_pins] estimated nets partly, [llength $estimated] not)"
 }
 
+# replace_cell outside a repair leaves nets marked for estimation, and the
+# next repair then stops with EST-0104. A full estimate clears the marks, the
+# extracted parasitics are read again, and the nets in merged (made by edits
+# or merged by cuts) are estimated from placement once more.
+proc read_parasitics_again { spef merged } {
+  estimate_parasitics -placement
+  est::set_parasitics_src detailed_routing
+  annotate $spef $merged
+  foreach name $merged {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+
 # The database net of a driver named by the parasitics report: a pin, or an
 # input port. Empty if the name is neither.
 proc driver_net { name } {
@@ -528,25 +541,19 @@ if { $::env(ECO_STAGE) eq "repair" } {
   # Swaps therefore come first, cuts take what they leave, and a second round
   # of swaps what the cuts leave. On routed bank run 14 the swaps alone
   # brought every port path over the margin.
+  # Each round of swaps is followed by a fresh read of the parasitics
+  # (read_parasitics_again), since the cuts' remove_buffers and the repairs
+  # stop with EST-0104 on the nets that the swaps left marked.
   set swaps [swap_chain_vt $::env(ECO_SETUP_MARGIN) $::env(ECO_CHAIN_HOLD_MARGIN)]
+  read_parasitics_again $spef $estimated
   set cuts [cut_hold_chains $::env(ECO_SETUP_MARGIN) $::env(ECO_CHAIN_HOLD_MARGIN)]
   incr swaps [swap_chain_vt $::env(ECO_SETUP_MARGIN) $::env(ECO_CHAIN_HOLD_MARGIN)]
-
-  # replace_cell outside a repair leaves nets marked for estimation, and the
-  # next repair then stops with EST-0104. A full estimate clears the marks,
-  # the extracted parasitics are read again, and the nets merged by cuts are
-  # estimated from placement once more.
   set merged {}
   foreach load [lsort -unique [dict values $cuts]] {
     lappend merged [get_full_name [get_nets -of_objects [sta_pin $load]]]
   }
   lappend merged {*}$estimated
-  estimate_parasitics -placement
-  est::set_parasitics_src detailed_routing
-  annotate $spef $merged
-  foreach name $merged {
-    est::estimate_parasitic_net [get_nets $name]
-  }
+  read_parasitics_again $spef $merged
   puts [format "ECO: after the port paths, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min]]
   step_done "port paths"

@@ -17,3 +17,6 @@ export ECO_SPEF       = 5_4_eco_after.spef
 export ECO_RESULT     = 5_5_fix
 export ECO_REROUTE    = all
 export ECO_EDITS      = $(BANK_ECO_FIX_DIR)eco_ports.tcl
+# Clock nets whose loads read over this on the first round's extraction are
+# split by the edits (eco_ports.tcl). Sign-off's limit is 60 ps.
+export ECO_CLOCK_SLEW = 50

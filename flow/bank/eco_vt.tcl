@@ -137,6 +137,39 @@ annotate $source_spef
 set before [figures before]
 puts "ECO VT: source read at [minutes] min"
 
+# CLOCK SLEW
+# The SDC holds every pin of the clock network to 60 ps at every corner. The
+# tree stage splits nets to 42 ps on placement's estimate, but a routed net
+# can read half as much again. A buffer whose clock net's loads read over
+# ECO_VT_CLOCK_SLEW on this extraction takes its faster-Vt twin, which drives
+# the same wires harder. Its subtree's clock then arrives a few picoseconds
+# earlier; the figures after the step show what that cost, and the swaps on
+# data paths below start from there.
+source [file join [file dirname [info script]] ../common/clock.tcl]
+set clock_swaps {}
+foreach entry [clock_network_nets] {
+  lassign $entry driver loads
+  set slew [clock_net_slew $loads]
+  if { $slew <= $::env(ECO_VT_CLOCK_SLEW) } {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set faster [faster_master $master]
+  if { [string match ICG* $master] || $faster eq "" } {
+    puts [format "ECO VT: clock net of %s (%s) at %.1f ps has no faster twin" \
+      [get_full_name $cell] $master $slew]
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+  set now [clock_net_slew $loads]
+  lappend clock_swaps [list [get_full_name $cell] $master $faster $slew $now]
+  puts [format "ECO VT: clock %-40s %s -> %s, loads %.1f -> %.1f ps" \
+    [get_full_name $cell] $master $faster $slew $now]
+}
+set clocked [figures clock]
+puts "ECO VT: [llength $clock_swaps] clock buffers swapped ([minutes] min)"
+
 set floor_fast [expr { min($hold_margin, [dict get $before hold_wns]) }]
 set floor_slow [expr { min($hold_margin, [dict get $before hold_wns_slow]) }]
 set swaps {}
@@ -194,6 +227,9 @@ set repaired [figures repaired]
 write_db $eco.odb
 write_sdc -no_timestamp $eco.sdc
 set stream [open ${eco}_swaps.txt w]
+foreach swap $clock_swaps {
+  puts $stream [list clock {*}$swap]
+}
 foreach swap $swaps {
   puts $stream $swap
 }
@@ -218,5 +254,6 @@ foreach {key name} {setup_wns "setup WNS, slow (ps)" setup_tns "setup TNS, slow 
   }
   puts [format "%-24s %10s %10s %10s" {*}$row]
 }
+puts [format "%-24s %10s" "clock Vt swaps" [llength $clock_swaps]]
 puts [format "%-24s %10s" "Vt swaps" [llength $swaps]]
 puts [format "%-24s %10s" "minutes" [minutes]]
