@@ -170,6 +170,66 @@ foreach entry [clock_network_nets] {
 set clocked [figures clock]
 puts "ECO VT: [llength $clock_swaps] clock buffers swapped ([minutes] min)"
 
+# DATA SLEW
+# The fix round's repair can leave a few pins over the 320 ps limit on its
+# own new wires (bank run 23: 3 pins up to 337 ps behind one driver). The
+# driver of each such net takes its faster-Vt twin while that lowers the
+# count of slew violations and keeps the worst hold at FF and SS over the
+# floors below.
+proc slew_violators { } {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin] } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] != [sta::max_slew_violation_count] } {
+    error "ECO VT: read [llength $pins] of [sta::max_slew_violation_count] slew violations"
+  }
+  return $pins
+}
+set slew_swaps {}
+set tried {}
+while { [sta::max_slew_violation_count] > 0 } {
+  set swapped 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set faster [faster_master $master]
+    if { [dict exists $tried $cell_name] || $faster eq "" || [string match ICG* $master] } {
+      continue
+    }
+    dict set tried $cell_name 1
+    set now [state $pin]
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    set trial [state $pin]
+    if {
+      [dict get $trial slew] < [dict get $now slew]
+      && [dict get $trial fast] >= min($hold_margin, [dict get $now fast])
+      && [dict get $trial slow] >= min($hold_margin, [dict get $now slow])
+    } {
+      lappend slew_swaps [list $cell_name $master $faster]
+      puts [format "ECO VT: slew %-40s %s -> %s, %d -> %d violations" $cell_name $master $faster \
+        [dict get $now slew] [dict get $trial slew]]
+      incr swapped
+      break
+    }
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  }
+  if { !$swapped } {
+    break
+  }
+}
+puts "ECO VT: [llength $slew_swaps] drivers swapped for slew,\
+  [sta::max_slew_violation_count] violations left ([minutes] min)"
+
 set floor_fast [expr { min($hold_margin, [dict get $before hold_wns]) }]
 set floor_slow [expr { min($hold_margin, [dict get $before hold_wns_slow]) }]
 set swaps {}
@@ -230,6 +290,9 @@ set stream [open ${eco}_swaps.txt w]
 foreach swap $clock_swaps {
   puts $stream [list clock {*}$swap]
 }
+foreach swap $slew_swaps {
+  puts $stream [list slew {*}$swap]
+}
 foreach swap $swaps {
   puts $stream $swap
 }
@@ -255,5 +318,6 @@ foreach {key name} {setup_wns "setup WNS, slow (ps)" setup_tns "setup TNS, slow 
   puts [format "%-24s %10s %10s %10s" {*}$row]
 }
 puts [format "%-24s %10s" "clock Vt swaps" [llength $clock_swaps]]
+puts [format "%-24s %10s" "slew Vt swaps" [llength $slew_swaps]]
 puts [format "%-24s %10s" "Vt swaps" [llength $swaps]]
 puts [format "%-24s %10s" "minutes" [minutes]]
