@@ -553,6 +553,19 @@ Inside the bank, each SRAM gets a clock buffer of its own next to its clock pins
 the net above the nearest leaf buffer of the register tree, so that the SRAM is clocked at the
 depth of the registers around it and its wire does not load a register leaf.
 
+Every pin of the bank's clock network, buffers, clock gates and SRAM pins as well as register
+clock pins, is held to the SDC's 60 ps transition limit at SS, TT and FF in both modes. The
+tree builder stops subdividing at fifteen sinks a region, which leaves trunk nets that drive up
+to fifteen leaf buffers and the far SRAMs' buffers, so the bank's tree stage then works on
+placement's estimate with a target of 42 ps (``flow/common/clock.tcl``): a buffer at the clock
+port if the port's wire to the root is over it, a copy of the driver beside any buffer-driven
+net over it, taking the loads on one side of the median, and the next drive strength of its
+kind for a clock gate over it (the RTL's ``ICGx1_ASAP7_75t_R`` up to ``ICGx5``). A copy stays at
+its net's depth, so the balance between registers changes only with the smaller loads.
+``make clock-slew-bank`` holds the signed-off bank's clock pins to the limit on sign-off's
+extraction, since sign-off's own clock check reads register clock pins at the typical corner
+only.
+
 The top balances its registers to the partition's insertion delay, which the partition's
 timing model carries. Two targets hold at every corner:
 

@@ -17,7 +17,8 @@ ECO routing every signal net from scratch, signed off with three misses; run 20 
 fix round on run 19's result; run 21 is run 20 rebuilt from an empty build folder after the
 earlier folder was lost, with the same tree database and first ECO round. Run 22 is the mended
 RTL of ``e415f41``, from an empty build folder, with the fix round routing every net and the Vt
-round of ``c2b2907``. The top's rows are
+round of ``c2b2907``. Run 23 is run 22 from an empty build folder with the clock nets split to
+60 ps at the tree stage and the ECO's clock and slew steps (``fcce5b5``). The top's rows are
 placements on the L outline against the placed bank's abstract; run 9 reads queue heads from
 registers, run 10 holds them through a multiplexer, and run 11 grants egress from registers
 only. Run 12 stitches its chains by clock gate, and run 13 adds registers at the crossings (tap
@@ -116,6 +117,13 @@ rcc_bank 22 placed, mended     +27.0     0      -0.1   n/a       35,803   n/a   
             net routed                   ps
             Vt round           +10.4     0      +0.5                      0
             sign-off           +13.0     0      +0.5             42,029   0
+rcc_bank 23 tree, clock nets   -2.8      -7.5   +9.7             40,649          23,254     rcc_bank_23.rst
+            split                        ps
+            routed                                                        0
+            ECO first round    +4.3      0      +4.2                      0
+            ECO fix round      +9.3      0      +5.0                      0
+            Vt round           +13.1     0      +5.0                      0
+            sign-off           +20.6     0      +5.0             40,990   0
 rcc_top 5   placed             about     n/a    n/a    0.193     105,221  n/a    281,381    none
                                -550                              (synth)
 rcc_top 6   placement          -315      n/a    n/a    n/a       105,221  n/a    281,381    rcc_top_place_6.rst

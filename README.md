@@ -10,9 +10,12 @@ an APB4 register file.
 
 ![The placed top level: banks 0 to 3 on the south arm, 4 to 7 on the west arm, the spine between them and the notch at the northeast](runs/rcc_top_placed.png)
 
-The design is **not signed off** as a whole. The partition with the current RTL is: bank run 22
-ends `SIGNOFF PASS` (27 checks, setup +13.0 ps at SS, hold +0.5 ps at FF,
-`runs/rcc_bank_22.rst`). The top is not routed, has no GDS and has had no whole sign-off run.
+The design is **not signed off** as a whole. The partition with the current RTL is: bank run 23
+ends `SIGNOFF PASS` (27 checks, setup +20.6 ps at SS, hold +5.0 ps at FF), and every pin of its
+clock network, tree buffers, clock gates and SRAM pins included, is within the SDC's 60 ps at
+SS, TT and FF in both modes on sign-off's extraction (`make clock-slew-bank`: worst 51.9 ps at
+SS; `runs/rcc_bank_23.rst`). The top is not routed, has no GDS and has had no whole sign-off
+run; its runs 23 to 25 used bank run 22's views, whose tree had 56 clock pins over 60 ps at SS.
 
 Five faults that the bench found in the RTL are mended: a recall that hung
 after a dropped descriptor (`e415f41`), installs lost at the partition's ports when closer than
@@ -21,7 +24,10 @@ GRANT and its INSTALL answered at once (`dc16a84`, `a622b71`), and an APB read c
 reset that ended OKAY with data 0 (`dc16a84`). The bench has a case for each, seen to fail on the
 RTL before the mend (`b7d3e6e`). Flat timing now applies the partition's SRAM derate
 (`ff284f5`), and the bank's sign-off configuration holds the port entries of Port budgets
-(`742625e`). Bank run 22 carries the mended RTL through
+(`742625e`). The bank's tree stage now splits clock nets over 42 ps on placement's estimate,
+buffers the clock port and gives slow clock gates a stronger twin, and the ECO's fix and Vt
+rounds split or speed up clock nets still over 50 ps on their extraction (`6b7b48f`,
+`3b6f06b`, `fcce5b5`). Bank run 22 carried the mended RTL through
 routing, the ECO's first round and a fix round that now routes every signal net again, since
 its incremental route had kept three M3 spacing faults against the rails. A new Vt round then
 gives cells on the paths still under 10 ps their faster-Vt twins, which keep every wire
@@ -45,7 +51,7 @@ mostly on M2 (`runs/rcc_top_route_21.rst`). Later passes step through the router
 (`653c59a`), and now break only before iterations that rip up every net (`5d971b8`): pass 2
 runs iterations 1 to 16 and pass 3 iterations 17 to 46. The top's post-route ECO stage exists
 (`make top-eco`) and has not run to its end (see Open). RTL freeze is not declared. Figures are
-from commits `40d5703` (bench, coverage and mutant draws, and bank run 22's sign-off run), `c2b2907` (bank run 22's layout), `a622b71`
+from commits `fcce5b5` (bank run 23: its layout, sign-off run and clock-path slew; RTL and bench as at `40d5703`), `40d5703` (bench, coverage and mutant draws of `make test`), `c2b2907` (bank run 22's layout), `a622b71`
 (top run 23, and top run 24's tree and global route), `2f82982` (top run 25), `5d971b8` (top run 22 and bank run 21), `1271674` (top run 21's placement and
 tree), `971a0bc` (its global route), `a0d44e6` (its route pass 1), `653c59a` and `d3435a8` (the
 ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) and `43e6af6`
@@ -58,23 +64,24 @@ ECO trials; the bank route trials ran scratch scripts), `b76023c` (top run 20) a
 | Read hit to the farthest bank (bank 3) | at most 13 cycles | 12 cycles; every bank at its stated figure (10 to 12) | bench run `test=latency` at `ca4ac24`, `make latency-case` |
 | Return bandwidth, both ports | at least 64 GB/s | 64.0 GB/s | bench run `test=workload` at `abeed9f` |
 | Recall drain of a fully dirty region | about 128 egress beats | 128 beats: the run checks that the region's 64 lines are written back, two beats each. From the RECALL taken at `lnk_in` to the RECALL_DONE at `lnk_out`, 210 cycles at seed 1 with random requests to four other regions running | bench run `test=recall` at `40d5703` |
-| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +13.0 ps (sign-off, extracted; +16.2 ps in run 20 before the RTL mend) | bank run 22, `runs/rcc_bank_22.rst` |
-| Bank hold at FF | slack at least 0 | +0.5 ps (sign-off, extracted, a scan path; +3.9 ps in run 20) | bank run 22 |
-| Bank slew and clock slew | 320 ps, 60 ps at clock pins | 0 pins over; clock slew 40.8 ps | bank run 22 |
-| Bank DRC | none | 0 in the router; sign-off: PASS (52 of 256 windows) | bank run 22 |
-| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD | bank run 22 |
-| Bank power, workload activity | none set | 56.4 mW over the workload's traffic (0 to 12,616 ns) | bank run 22 |
-| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19, 20 and 22 |
-| Partition utilization | 54% | 53.5% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 22 |
-| SLVT share | at most 25% | bank 22.8% in the final database (`make check-physical-bank`); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 22, top runs 20 and 23 |
+| Bank setup at SS, 5% OCV, 30 ps uncertainty | slack at least 0 | +20.6 ps (sign-off, extracted; run 22: +13.0 ps) | bank run 23, `runs/rcc_bank_23.rst` |
+| Bank hold at FF | slack at least 0 | +5.0 ps (sign-off, extracted, a scan path; run 22: +0.5 ps) | bank run 23 |
+| Bank data slew | 320 ps | 0 pins over; worst 319.7 ps at SS (sign-off's electrical check) | bank run 23 |
+| Bank clock-path slew, every pin of the clock network | 60 ps at SS, TT and FF, both modes | 0 of 8,241 pins over; worst 51.9 ps at SS, 50.0 ps at TT, 50.2 ps at FF (`make clock-slew-bank`); register clock pins 29.3 ps at TT (sign-off's clock check). Run 22: 56 pins over at SS, 36 at TT and 35 at FF, up to 98.5 ps | bank run 23 |
+| Bank DRC | none | 0 in the router; sign-off: PASS | bank run 23 |
+| Bank static IR drop | at most 1.0% (its share of 3%) | 0.78% on VDD | bank run 23 |
+| Bank power, workload activity | none set | 56.5 mW over the workload's traffic (0 to 12,616 ns) | bank run 23 |
+| Bank LVS | clean | PASS (SRAMs as black boxes) | bank runs 14, 19, 20, 22 and 23 |
+| Partition utilization | 54% | 53.5% placed (`make check-physical-bank`), 55.9% after the tree in run 14 | bank runs 14 and 23 |
+| SLVT share | at most 25% | bank 22.6% in the final database (`make check-physical-bank`, run 23); top 17.6% placed (run 23), 16.6% after the tree (run 20) | bank run 22, top runs 20 and 23 |
 | Top placed at SS | slack at least 0 | -0.2 ps, 1 endpoint, `init_done` into an error counter, with the mended RTL (estimated wires; run 22 before the mend: -0.0 ps, 1; runs 20 and 21 without the 320 ps data limit: -3.2 ps, 2) | top run 23, `runs/rcc_top_place_23.rst`; run 22, `runs/rcc_top_place_22.rst` |
 | Top after the clock tree, before repair | slack at least 0 | -190.6 ps, 1,164 endpoints, bank 6's fill inputs at worst (run 20: -141.5 ps, 1,787) | top run 24, `runs/rcc_top_24.rst`; run 20, `runs/rcc_top_cts_20.rst` |
 | Top after the clock tree stage's repair | slack at least 0, setup and hold | setup -160.9 ps on 59 endpoints, made by hold buffers (an HB4xp67 driving 29.6 fF into bank 4's egress queue), hold at FF -38.6 ps on 317 (placement parasitics; run 20: -33.4 ps and -39.7 ps) | top run 24, `runs/rcc_top_24.rst` |
 | Channels between partitions | at most 12 um | 11.86 to 11.90 um | `scripts/check_physical.py` on top run 7's placement (same floorplan) |
 | Bank registers against the top's mean clock arrival | within 30 ps | -16.4 to -3.9 ps at SS and +4.9 to +14.4 ps at FF, all eight banks, estimated from the bank views' clock tree paths (run 19: bank 3 +83.2 ps) | top run 20, tree stage, `runs/rcc_top_cts_20.rst` |
 | Core-domain skew across both levels | at most 100 ps | not measured: needs the routed top and flat timing | |
-| Coverage | 90% of lines and branches | bank 99.6% and 99.4% at `40d5703` (bank run 22's sign-off; 99.2% of branches at `f0a017a`); whole RTL over the sixteen bench runs 99.9% and 99.5% at `40d5703` (`make test`) | sign-off's coverage check |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `40d5703` (bank run 22's sign-off; also at `b7d3e6e`); top 29 of 30 and 19 of 20 at `40d5703` (`make test`) | sign-off's mutant check |
+| Coverage | 90% of lines and branches | bank 99.6% and 99.4% at `40d5703` (bank runs 22 and 23's sign-off; 99.2% of branches at `f0a017a`); whole RTL over the sixteen bench runs 99.9% and 99.5% at `40d5703` (`make test`) | sign-off's coverage check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | bank 29 of 30 and 17 of 20 at `40d5703` (bank runs 22 and 23's sign-off; also at `b7d3e6e`); top 29 of 30 and 19 of 20 at `40d5703` (`make test`) | sign-off's mutant check |
 | Partition size | 25,000 cells planned | 35,395 cells placed, `FILL_ENTRIES` = 4 | bank runs 13 and 14 |
 | Top size | 16,000 cells planned | 139,332 cells synthesized with the mended RTL (run 14: 139,568 and 45,645 flops; run 13: 139,356 and 43,279; run 11: 128,249) | top runs 11, 13, 14 and 23 |
 | Top global routing | no overflow | 2,627 after ten iterations in run 25 (M6 1,539), 2,281 of it at the west arm's junction; 14,478 in run 24 (M6 10,449) before the junction fix of `2f82982`; 1,326 in runs 20 and 21 (M6 864) and 1,464 in run 19 (M6 925), nearly all horizontal at the top of the blocked channel and the corners of banks 4 and 5; a probe with M2 and M3 derated to 0.45 and 0.35 left 3,456 | top runs 19 to 21, 24 and 25, `runs/rcc_top_25.rst`, `runs/rcc_top_24.rst`, `runs/rcc_top_grt_21.rst` |
@@ -127,8 +134,9 @@ Closed:
   electrical, corners, crossings, LVS, bench, coverage, clocks, constrained, SDC, routing,
   gate-level simulation, power, DRC, IR, mutants and RTL pass; slack is open.
 - The bank's coverage and both mutant draws.
-- The partition's sign-off with the current RTL. Bank run 22 ends `SIGNOFF PASS` with 27 checks
-  (`runs/rcc_bank_22.rst`; run 20 passed with the RTL before the mend). Its post-route ECO runs
+- The partition's sign-off with the current RTL. Bank run 23 ends `SIGNOFF PASS` with 27 checks
+  (`runs/rcc_bank_23.rst`; run 22 passed with the same RTL and a tree whose own pins were over
+  the clock limit). Its post-route ECO runs
   three rounds. The first, `make bank-eco` (`flow/bank/eco.tcl`), repairs on extracted
   parasitics, mostly by giving the input ports' hold chains a faster Vt, and routes every signal
   net again from its global routes, because an incremental route of its 636 changed nets kept
@@ -137,9 +145,16 @@ Closed:
   (`flow/common/port_buffers.tcl`), and also routes every signal net again, since its
   incremental route of 241 nets kept three M3 faults in run 22. The Vt round, `make bank-vt`
   (`flow/bank/eco_vt.tcl`), swaps cells on paths under 10 ps for faster-Vt twins, which share
-  every routing shape, so no wire moves. Sign-off read setup +13.0 ps at SS, hold +0.5 ps at FF,
-  no slew violation and 0.78% IR drop. In run 22 the fix round's database was made in a copy of
-  the build folder with the committed settings and copied in (the record says so).
+  every routing shape, so no wire moves. Sign-off read setup +20.6 ps at SS, hold +5.0 ps at FF,
+  no slew violation and 0.78% IR drop in run 23.
+- The bank's clock network within the SDC's 60 ps at every pin (`make clock-slew-bank`: 0 of
+  8,241 pins over in func and shift at SS, TT and FF; worst 51.9 ps, the input of half 1's
+  check SRAM buffer). The tree stage buffers the clock port, splits every buffer-driven clock
+  net over 42 ps on placement's estimate with a copy of its driver beside it, and gives a clock
+  gate over it the next drive strength (`flow/common/clock.tcl`; 34 copies and 15 `ICGx2` in
+  run 23). Since a routed net can read half as much again, the fix round splits nets still over
+  50 ps on the first round's extraction and the Vt round gives their drivers SLVT twins. The Vt
+  round also swaps the driver of any net over the 320 ps data limit (one in run 23).
 - The latency run fails when a bank's read hit is off its stated figure (design review, Fourth
   review, item 5). `make latency-case` shows that a copy of the top with bank 3's responses
   landed on the spine (13 cycles, within the limit) fails it.
@@ -148,12 +163,14 @@ Closed:
   of `bf0e3bf` and an empty HOME it passed in 14 minutes 26 seconds beside other runs (34
   minutes before). A port check holds the stub to the placed bank and fails on a stub without
   `scan_en`; the top's netlist from the stub was byte-identical to the one from the abstract.
-- Scan shift through the 4 chains of bank run 22's final database (`make scan-bank`, 7,093 scan
+- Scan shift through the 4 chains of bank run 23's final database (`make scan-bank`, 7,093 scan
   flops; the cut-link case also cuts a chain that starts at a hold buffer).
 - The project's own checks, each seen to fail on a bad input (`tests/cases`): the four-state
   reset check in Icarus (`make reset-check`, 21 outputs known after each reset), scan shift
   through every chain (`make scan-bank`, `make scan-top`: 4 bank chains and 36 top chains pass
-  on the placed databases), flat timing across both levels (`make flat-timing`), and
+  on the placed databases), clock-path slew on the bank (`make clock-slew-bank`: a copy of the
+  SDC with a 20 ps limit fails it, and `make check-cases` runs four miniature cases), flat timing
+  across both levels (`make flat-timing`), and
   utilization, channels, skew across levels, SLVT share and the IR split
   (`make check-physical`).
 - A double injection (KIND 2) at data bit 63 inverts bits 63 and 64 (`f47bed5`). Bench run
@@ -218,9 +235,17 @@ Closed:
 
 Open:
 
-- Bank hold at FF is +0.5 ps in the partition's sign-off (run 22), on the scan input of
-  `u_ingress/input_data[124]`. Flat timing across levels can read hold inside a block a few
-  picoseconds worse than the block alone does, so it may find this path short; it has not run.
+- Bank hold at FF is +5.0 ps in the partition's sign-off (run 23), on a scan input in the
+  egress. Flat timing across levels can read hold inside a block a few picoseconds worse than
+  the block alone does; it has not run.
+- The top has not taken bank run 23's views: its tree stage reads them, and
+  `flow/common/clock.tcl`, one of its inputs, changed, so top runs from the tree on are to be
+  made again. The top's own SDCs set no clock-path transition limit, and the split of the
+  bank's tree stage is not used at the top; the top's clock network has been read only by
+  sign-off's clock check, at register pins.
+- The bank's clock-path margin is 8 ps at SS on its worst pin (51.9 ps), a net with one load
+  55 um from its trunk that no copy can split. Bank data slew stands at 319.7 ps against 320 ps
+  at SS on one scan input (sign-off's figure).
 - The top's route, ECO, GDS, sign-off, flat timing and routed scan run are still to come.
 - Overflow left after `2f82982` (2,627 gcells in top run 25's global route stage): 2,281 at the
   west arm's junction, mostly bank 6's outputs towards the spine and the nets of bank 7's tap, and
@@ -354,9 +379,9 @@ Open:
   10 ns, which the shift mode's SDC times. Sign-off's functional mode holds `scan_en` by case
   analysis and so never sees the exception.
 - `make signoff` has not run as one command. RTL freeze has not been declared: the top has not
-  been built to the end with the current RTL. Flat timing needs the routed top. On bank run 22,
-  scan shift passed through its 4 chains and the bank's physical checks passed (53.5%
-  utilization placed, 22.8% SLVT).
+  been built to the end with the current RTL. Flat timing needs the routed top. On bank run 23,
+  scan shift passed through its 4 chains, the bank's physical checks passed (53.5%
+  utilization placed, 22.6% SLVT) and the clock-path slew check passed in all six sessions.
 
 ## Using the repository
 
@@ -368,8 +393,8 @@ Open:
 | `make bank-place`, `make top-place` | Each level through placement; a stage reruns only when the content of its inputs changed |
 | `make bank-route`, `make bank-eco`, `make bank-fix`, `make bank-vt`, `make bank-final`, `make bank-views` | The bank through routing and the three rounds of its post-route ECO, to its final database and GDS, and its hand-off views in `build/rcc_bank/views` |
 | `make top-cts`, `make top-grt`, `make top-route-passes`, `make top-route`, `make top-eco`, `make top-final` | The top's later stages, which read the routed bank's views: the tree, global routing, the detailed route in passes that each write their database, fill, the post-route ECO, and the final database and GDS |
-| `make signoff` | `signoff run` on the bank and then on the top, flat timing, the physical checks, the reset check and scan shift through every chain |
-| `make reset-check`, `make scan-bank`, `make latency-case`, `make check-cases` | The project's own checks, each also run against its bad input |
+| `make signoff` | `signoff run` on the bank and then on the top, flat timing, the physical checks, the reset check, scan shift through every chain and the bank's clock-path slew |
+| `make reset-check`, `make scan-bank`, `make clock-slew-bank`, `make latency-case`, `make check-cases` | The project's own checks, each also run against its bad input |
 
 `build/` holds every result and may be a link to a cache folder. Nothing in it is committed.
 
