@@ -63,13 +63,7 @@ foreach lib $macro_libs { read_liberty $lib }
 read_verilog $netlist
 link_design $design
 read_spef [spef_for_netlist $spef $out/parasitics/$corner.spef]
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-set here [pwd]
-cd $root
-source $sdc
-cd $here
-foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+read_level_sdc $sdc $mode $root
 
 # THE CLOCK NETWORK
 set port [get_ports -quiet $clock_port]

@@ -83,13 +83,7 @@ proc read_all_parasitics {} {
 read_all_parasitics
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-set here [pwd]
-cd $root
-source $sdc
-cd $here
-foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+read_level_sdc $sdc $mode $root
 
 # PARTITION DERATES
 # The top's SDC derates every cell alike, while the partition's SDC gives some of its library

@@ -45,6 +45,19 @@ proc read_cell_libs {libs folder} {
     }
 }
 
+# A level's SDC in one mode, as sign-off reads it: against the built tree, with the mode's case
+# analysis, from the project's root (the SDC sources files beside it), and with every real clock
+# propagated.
+proc read_level_sdc {sdc mode root} {
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
+    set here [pwd]
+    cd $root
+    uplevel #0 [list source $sdc]
+    cd $here
+    foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+}
+
 # Sign-off writes a flat layout's SPEF with the divider |, since its names hold slashes. The netlist
 # reader escapes those slashes, so the copy at $copy escapes them too and divides by / again. A
 # SPEF with another divider is read as it is.
